@@ -1,0 +1,92 @@
+# Stevia-JTE build
+
+LEVEL ?= jte_lane
+THREADS ?= 4
+export LEVEL THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth ci signoff clean-level FORCE
+
+BUILD := build/$(LEVEL)
+
+all: synth
+
+# RTL in tool order, packages first in each folder
+rtl_in = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+RTL_jte_lane := $(call rtl_in,rtl/common) $(call rtl_in,rtl/lane)
+RTL_jte_top := $(RTL_jte_lane) $(call rtl_in,rtl/top)
+RTL_FILES := $(RTL_$(LEVEL))
+export RTL_FILES
+
+# Content stamps
+# A stage's NAME.hash holds the hash of its prerequisites' names and contents and of the text
+# given to this macro (settings, tool versions). The file is rewritten only when that hash changes,
+# so a stage reruns when its inputs change and never for a new date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@:.hash=): inputs changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v.hash: $(RTL_FILES) flow/synth.tcl FORCE
+	$(call stamp,$(LEVEL) $(PDK_ROOT) $(shell yosys -V))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.v.hash
+	@mkdir -p $(BUILD)/logs
+	@echo "synth: $(LEVEL) from $(words $(RTL_FILES)) RTL files"
+	BUILD_DIR=$(BUILD) yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+# Floorplan, scan, power grid and placement
+include flow/pnr.mk
+
+# Continuous integration
+# Mutants join the bench checks from the first landing whose testbench passes.
+CI_MUTANTS ?= 0
+CI_OUT := build/ci
+comma := ,
+CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+# Each part runs under make -k, so one failure still lets the others report.
+.PHONY: ci-function ci-lane ci-top
+ci: ci-function ci-lane ci-top
+	@echo "ci: passed"
+
+ci-function:
+	@echo "ci: function checks of the top ($(CI_FUNCTION))"
+	signoff run signoff/jte_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/top_function
+
+ci-lane:
+	@echo "ci: lane partition through global placement"
+	$(MAKE) gplace check-place check-floorplan LEVEL=jte_lane
+	signoff run signoff/jte_lane.toml --early build/jte_lane/5_gplace.odb -j $(THREADS) --out $(CI_OUT)/lane_early
+
+# The placed lane's views let the top's early run judge the paths into the partitions.
+ci-top:
+	@echo "ci: top synthesis and constraints"
+	$(MAKE) abstract LEVEL=jte_lane
+	$(MAKE) synth LEVEL=jte_top
+	signoff run signoff/jte_top.toml --early build/jte_top/1_synth.v -j $(THREADS) --out $(CI_OUT)/top_early
+
+# Stages still to be written
+.PHONY: cts route final
+cts route final:
+	@echo "$@: this stage of $(LEVEL) is not written yet"
+	@exit 1
+
+# Sign-off of both levels from a clean build
+# The lane runs first because the top reads its views.
+signoff:
+	$(MAKE) final LEVEL=jte_lane
+	signoff run signoff/jte_lane.toml -j $(THREADS) --out build/signoff/jte_lane
+	$(MAKE) final LEVEL=jte_top
+	signoff run signoff/jte_top.toml -j $(THREADS) --out build/signoff/jte_top
+
+clean-level:
+	rm -rf $(BUILD)

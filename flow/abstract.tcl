@@ -1,0 +1,38 @@
+# Lane views for the top
+
+set ::abstract_views 1
+source flow/setup.tcl
+load_stage $build_dir/6_place.odb
+
+# Physical view. The lane holds nothing on TopMetal1 but its supply straps, so
+# the view drops that layer's obstruction and the top's straps run on over
+# the pins.
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef.full
+    set source [open $build_dir/$design.lef.full]
+    set view [open $build_dir/$design.lef w]
+    set in_obstruction 0
+    set skip 0
+    foreach line [split [string trimright [read $source]] "\n"] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+            set skip [expr {$layer eq "TopMetal1"}]
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skip 0
+        }
+        if {!$skip} {
+            puts $view $line
+        }
+    }
+    close $source
+    close $view
+    file delete $build_dir/$design.lef.full
+    exit
+}
+
+# Timing view of one corner. Clocks are still ideal at this stage, so the
+# arcs leave out the lane's own clock insertion.
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib

@@ -1,0 +1,163 @@
+# Top floorplan
+
+# Lanes in index order, west to east
+proc compare_inst_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+proc compare_x {a b} {
+    return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
+}
+set lanes [lsort -command compare_inst_names [insts_of jte_lane]]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set lane_pitch [expr {$lane_width + $channel}]
+if {abs($lane_pitch - 12 * $grid_pitch) > 0.001} {
+    error "lane pitch $lane_pitch um is not 12 strap pitches"
+}
+
+# Size the strip north of the lanes for the top's own cells and tables,
+# counted over the core outside the lanes and channels
+set lane_area [expr {[llength $lanes] * $lane_width * $lane_height}]
+set table_area [expr {$macro_area - $lane_area}]
+# The row of lanes starts at the core's west edge and fills its width
+set lane_x0 $::env(LANE_X0)
+set margin_y [expr {2 * $row_height}]
+set margin_x $lane_x0
+set lanes_width [expr {[llength $lanes] * $lane_pitch - $channel}]
+set core_width [expr {ceil($lanes_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set strip_area [expr {($cell_area * $growth + $table_area) / $utilization}]
+set strip_rows [expr {int(ceil($strip_area / $core_width / $row_height))}]
+set lane_rows [expr {int(ceil($lane_height / $row_height))}]
+set core_height [expr {($lane_rows + $strip_rows) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "top outline %.2f x %.2f um, strip %.2f um" $die_width $die_height [expr {$strip_rows * $row_height}]]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_cell_tracks
+
+set core [ord::get_db_core]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set lanes_y1 [expr {$core_y0 + $lane_height}]
+
+# Lanes in a row on the south edge of the core
+set x $lane_x0
+foreach lane $lanes {
+    place_macro -macro_name [$lane getName] -location [list $x $core_y0] -orientation R0 -exact
+    set x [expr {$x + $lane_pitch}]
+}
+
+# Channels between the lanes stay free of cells
+for {set i 1} {$i < [llength $lanes]} {incr i} {
+    set west [ord::dbu_to_microns [[[lindex $lanes [expr {$i - 1}]] getBBox] xMax]]
+    set east [ord::dbu_to_microns [[[lindex $lanes $i] getBBox] xMin]]
+    create_blockage -region [list $west $core_y0 $east $lanes_y1]
+}
+
+# Tables in a row on the north edge, centred, pins facing south. u_mask
+# sits in the middle, and the gaps beside it fall above lane 1 and lane 2.
+set table_gap 100.0
+set mask [insts_of RM_IHPSG13_1P_256x32*]
+set captures [lsort -command compare_inst_names [insts_of RM_IHPSG13_1P_256x64*]]
+set mask_width [ord::dbu_to_microns [[$mask getMaster] getWidth]]
+set table_height [ord::dbu_to_microns [[$mask getMaster] getHeight]]
+set table_y [expr {$core_y1 - $table_height}]
+set centre [expr {($core_x0 + $core_x1) / 2}]
+set mask_x [expr {$centre - $mask_width / 2}]
+place_macro -macro_name [$mask getName] -location [list $mask_x $table_y] -orientation R0 -exact
+set capture_width [ord::dbu_to_microns [[[lindex $captures 0] getMaster] getWidth]]
+place_macro -macro_name [[lindex $captures 0] getName] -orientation R0 -exact \
+    -location [list [expr {$mask_x - $table_gap - $capture_width}] $table_y]
+place_macro -macro_name [[lindex $captures 1] getName] -orientation R0 -exact \
+    -location [list [expr {$mask_x + $mask_width + $table_gap}] $table_y]
+
+# Add keep-outs and cut rows
+foreach table [concat $mask $captures] {
+    macro_keepouts $table $halo $pin_keepout
+}
+# The channels lose their rows too, so no rail is left there without a strap.
+# This also widens the tables' side halos to half a channel.
+cut_rows -halo_width_x [expr {$channel / 2}]
+
+# Free stretches of the north edge, between the tables' halos
+set free {}
+set x $core_x0
+foreach table [lsort -command compare_x [concat $mask $captures]] {
+    lappend free [list $x [expr {[ord::dbu_to_microns [[$table getBBox] xMin]] - $halo}]]
+    set x [expr {[ord::dbu_to_microns [[$table getBBox] xMax]] + $halo}]
+}
+lappend free [list $x $core_x1]
+
+# Overlap of two stretches, or nothing
+proc overlap {a b} {
+    set x0 [expr {max([lindex $a 0], [lindex $b 0])}]
+    set x1 [expr {min([lindex $a 1], [lindex $b 1])}]
+    if {$x1 - $x0 < 10.0} {
+        return {}
+    }
+    return [list $x0 $x1]
+}
+
+# Lane N: its receive pins below it, its mapper pins above it
+set test_region {}
+foreach lane $lanes {
+    regexp {([0-9]+)$} [$lane getName] -> index
+    set left [ord::dbu_to_microns [[$lane getBBox] xMin]]
+    set right [ord::dbu_to_microns [[$lane getBBox] xMax]]
+
+    # Under the lane's own receive pins
+    set pin_x0 $right
+    set pin_x1 $left
+    foreach iterm [$lane getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[regexp {^(lane_clk|lane_rst_n|serdes_)} $name]} {
+            set box [$iterm getBBox]
+            set pin_x0 [expr {min($pin_x0, [ord::dbu_to_microns [$box xMin]])}]
+            set pin_x1 [expr {max($pin_x1, [ord::dbu_to_microns [$box xMax]])}]
+        }
+    }
+    set_io_pin_constraint -region bottom:[expr {$pin_x0 - 5}]-[expr {$pin_x1 + 5}] \
+        -pin_names [ports_matching [list lane_clk$index lane_rst_n$index serdes${index}_*]]
+
+    # Widest free stretch of the north edge above the lane
+    set best {}
+    foreach stretch $free {
+        set part [overlap $stretch [list $left $right]]
+        if {[llength $part] && ([llength $best] == 0
+                || [lindex $part 1] - [lindex $part 0] > [lindex $best 1] - [lindex $best 0])} {
+            set best $part
+        }
+    }
+    lassign $best map_x0 map_x1
+
+    # Lane 0 shares its stretch with the test pins, which take the west half
+    if {$index == 0} {
+        set test_region [list $map_x0 [expr {($map_x0 + $map_x1) / 2 - 5}]]
+        set map_x0 [expr {($map_x0 + $map_x1) / 2 + 5}]
+    }
+    set_io_pin_constraint -region top:$map_x0-$map_x1 -pin_names [ports_matching [list map${index}_*]]
+}
+
+# Clock and reset at the north centre. They run over u_mask on the upper
+# layers to the tree's root south of it.
+set_io_pin_constraint -region top:[expr {$centre - 10}]-[expr {$centre + 10}] \
+    -pin_names [ports_matching {core_clk core_rst_n}]
+
+# Test pins above lane 0, west of its mapper pins
+set_io_pin_constraint -region top:[lindex $test_region 0]-[lindex $test_region 1] \
+    -pin_names [ports_matching {scan_* test_mode}]
+
+# Ring on the west edge, beside the strip
+set_io_pin_constraint -region left:[expr {$lanes_y1 + 10}]-[expr {$core_y1 - 10}] \
+    -pin_names [ports_matching {ring_*}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+
+# Signals may use TopMetal1, which the lanes leave to the grid
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

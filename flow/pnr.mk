@@ -1,0 +1,108 @@
+# Floorplan, scan, power grid and placement
+# Included by the Makefile, which gives LEVEL, BUILD, THREADS, FORCE and stamp.
+
+OPENROAD ?= openroad
+NETLIST ?= $(BUILD)/1_synth.v
+SDC ?= constraints/$(LEVEL)_func.sdc
+LANE_DIR ?= build/jte_lane
+LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Die x of u_lane0 in the top, a whole number of sites, which also sets the
+# top's strap offset
+LANE_X0 ?= 28.8
+
+PNR_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) \
+    LANE_DIR=$(LANE_DIR) LANE_X0=$(LANE_X0)
+
+# Run one OpenROAD script into a log, and show the log's end on a failure
+define openroad_run
+@mkdir -p $(BUILD)/logs
+@echo "$(LEVEL) $(2): $(1)"
+@$(PNR_ENV) $(3) $(OPENROAD) -no_init -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+    || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: floorplan scan pdn gplace place picture abstract check-place check-floorplan
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+gplace: $(BUILD)/5_gplace.odb
+place: $(BUILD)/6_place.odb
+
+# The top floorplan needs the placed lane's views
+ifeq ($(LEVEL),jte_top)
+TOP_INPUTS := $(LANE_DIR)/jte_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/jte_lane_$(corner).lib)
+$(TOP_INPUTS): FORCE
+	$(MAKE) abstract LEVEL=jte_lane
+endif
+
+# Floorplan
+$(BUILD)/2_floorplan.odb.hash: $(NETLIST) $(SDC) $(TOP_INPUTS) flow/setup.tcl flow/floorplan.tcl \
+        flow/floorplan_$(LEVEL).tcl FORCE
+	$(call stamp,$(LEVEL) $(LANE_X0))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.odb.hash
+	$(call openroad_run,flow/floorplan.tcl,2_floorplan)
+
+# Scan flops
+$(BUILD)/3_scan.odb.hash: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/scan.tcl FORCE
+	$(call stamp,$(LEVEL))
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.odb.hash
+	$(call openroad_run,flow/scan.tcl,3_scan)
+
+# Power grid
+$(BUILD)/4_pdn.odb.hash: $(BUILD)/3_scan.odb flow/setup.tcl flow/pdn.tcl FORCE
+	$(call stamp,$(LEVEL) $(LANE_X0))
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.odb.hash
+	$(call openroad_run,flow/pdn.tcl,4_pdn)
+
+# Global placement
+$(BUILD)/5_gplace.odb.hash: $(BUILD)/4_pdn.odb $(SDC) flow/setup.tcl flow/global_place.tcl FORCE
+	$(call stamp,$(LEVEL))
+
+$(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.odb.hash
+	$(call openroad_run,flow/global_place.tcl,5_gplace)
+
+# Detailed placement and placed timing
+$(BUILD)/6_place.odb.hash: $(BUILD)/5_gplace.odb $(SDC) flow/setup.tcl flow/place.tcl FORCE
+	$(call stamp,$(LEVEL))
+
+$(BUILD)/6_place.odb: $(BUILD)/6_place.odb.hash
+	$(call openroad_run,flow/place.tcl,6_place)
+	@grep -E '^(clock|utilization)' $(BUILD)/reports/6_place.rpt
+
+# Layout picture
+picture: $(BUILD)/6_place.png
+
+$(BUILD)/6_place.png: $(BUILD)/6_place.odb scripts/layout_picture.py
+	@echo "$(LEVEL) picture: $@"
+	@klayout -b -r scripts/layout_picture.py -rd layout=$(BUILD)/6_place.def \
+	    -rd lefs="$(if $(filter jte_top,$(LEVEL)),$(LANE_DIR)/jte_lane.lef)" -rd out=$@ \
+	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# Lane views for the top, each corner in a session of its own
+abstract: $(foreach corner,$(LANE_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
+
+$(BUILD)/abstract.hash: $(BUILD)/6_place.odb $(SDC) flow/setup.tcl flow/abstract.tcl FORCE
+	$(call stamp,$(LEVEL))
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.hash
+	$(call openroad_run,flow/abstract.tcl,abstract_lef,CORNER=slow_1p08V_125C VIEW=lef)
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.hash $(BUILD)/$(LEVEL).lef
+	$(call openroad_run,flow/abstract.tcl,abstract_$*,CORNER=$* VIEW=lib)
+
+# Placement checks for CI: constraints, macros and supplies
+check-place: $(BUILD)/5_gplace.odb
+	$(call openroad_run,flow/check_place.tcl,check_place)
+	@if grep -E '^\[(WARNING|ERROR) STA-' $(BUILD)/logs/check_place.log; then \
+	    echo "check-place: the constraints name objects that do not exist"; exit 1; fi
+	@grep -E '^(ok|FAIL)' $(BUILD)/logs/check_place.log
+
+# Floorplan and scan targets on the latest database. ODB names another
+# database, and DAMAGE (macro, halo or pin) breaks it on purpose.
+check-floorplan:
+	@$(PNR_ENV) ODB=$(ODB) DAMAGE=$(DAMAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

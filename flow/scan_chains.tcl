@@ -1,0 +1,172 @@
+# Scan chain stitching
+
+# Clock port that a clock pin's net comes from, through buffers and gates
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next ""
+        foreach pin {CLK A} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Scan flops of each clock port, sorted by name
+proc scan_flops_by_clock {} {
+    set domains [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        dict lappend domains $root $inst
+    }
+    dict for {root flops} $domains {
+        dict set domains $root [lsort -command compare_names $flops]
+    }
+    return $domains
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+# Serpentine order in bands 20 rows tall, so each link stays short
+proc order_by_location {flops} {
+    set band [ord::microns_to_dbu [expr {20 * 3.78}]]
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $flop]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# No chain may end on a synchronizer's first stage. Nor does one end on a
+# Gray bus launch flop, whose arrival spread the scan output load would
+# widen. Such a last flop changes place with the nearest one ahead of it
+# that is neither.
+proc chain_end_allowed {flop} {
+    set name [$flop getName]
+    return [expr {![string match *stage1* $name] && ![string match *_gray* $name]}]
+}
+
+proc keep_sync_off_end {flops} {
+    set last [expr {[llength $flops] - 1}]
+    if {[chain_end_allowed [lindex $flops $last]]} {
+        return $flops
+    }
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        if {[chain_end_allowed [lindex $flops $i]]} {
+            set swap [lindex $flops $i]
+            lset flops $i [lindex $flops $last]
+            lset flops $last $swap
+            return $flops
+        }
+    }
+    error "no flop of the chain may end it"
+}
+
+# A bus bit port, stored with escaped brackets when synthesis split the bus
+proc find_port_bit {name index} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm "$name\\\[$index\\\]"]
+    if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm "$name\[$index\]"]
+    }
+    if {$bterm eq "NULL"} {
+        error "no port $name\[$index\]"
+    }
+    return $bterm
+}
+
+# Connect one chain from scan_in[index] to scan_out[index]. Whatever held the
+# scan output low before stitching (a tie cell, or a buffer from a tie) is
+# removed with its net, because that net carries the port's name and would
+# otherwise fight the chain in the written netlist.
+proc stitch_chain {index flops} {
+    set flops [keep_sync_off_end $flops]
+    set net [[find_port_bit scan_in $index] getNet]
+    foreach flop $flops {
+        set scan_data [$flop findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} {
+            $scan_data disconnect
+        }
+        $scan_data connect $net
+        set net [[$flop findITerm Q] getNet]
+    }
+    set out [find_port_bit scan_out $index]
+    set old [$out getNet]
+    if {$old ne "NULL" && $old ne $net} {
+        $out disconnect
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    if {$old ne $net} {
+        $out connect $net
+    }
+    puts "chain $index: [llength $flops] flops, [[lindex $flops 0] getName] .. [[lindex $flops end] getName]"
+}
+
+# Split a domain's flops into chains of equal length
+proc split_chains {flops count} {
+    set size [expr {int(ceil([llength $flops] / double($count)))}]
+    set chains {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend chains [lrange $flops [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    }
+    return $chains
+}
+
+# Chains of a level: two core chains and one for the other clock
+proc stitch_level {design by_location} {
+    set chain_ports [dict get {
+        jte_lane {core_clk {0 1} lane_clk {2}}
+        jte_top  {core_clk {12 13} ring_clk {14}}
+    } $design]
+    dict for {clock flops} [scan_flops_by_clock] {
+        if {![dict exists $chain_ports $clock]} {
+            error "[llength $flops] scan flops on $clock, which has no chain"
+        }
+        if {$by_location} {
+            set flops [order_by_location $flops]
+        }
+        set indices [dict get $chain_ports $clock]
+        foreach index $indices chain [split_chains $flops [llength $indices]] {
+            stitch_chain $index $chain
+        }
+    }
+}

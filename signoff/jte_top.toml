@@ -1,0 +1,84 @@
+# Stevia-JTE top level
+include = "signoff/jte_top.limits.toml"
+design = "designs/jte_top.json"
+
+[files]
+synth = "build/jte_top/1_synth.v"
+odb = "build/jte_top/final.odb"
+gds = "build/jte_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jte_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jte_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Each lane partition, hardened on its own
+[[macro]]
+name = "jte_lane"
+lef = "build/jte_lane/jte_lane.lef"
+gds = "build/jte_lane/final.gds"
+lib = { slow = "build/jte_lane/jte_lane_slow_1p08V_125C.lib", typical = "build/jte_lane/jte_lane_typ_1p20V_25C.lib", fast = "build/jte_lane/jte_lane_fast_1p32V_m40C.lib" }
+
+# The lane's SRAMs lie inside each partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_ready"]
+reason = "four-phase handshake flags between the ring node and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_data", "request_dropped"]
+reason = "request held unchanged from before the request flag rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reply_data", "reply_status", "reply_clear_dropped"]
+reason = "reply held unchanged while the acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n*"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "each lane partition synchronizes the raw core and lane resets at its own level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw core and ring resets, released through the top's own reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "lane_rst_n*"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset released while shifting"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.res_pp[19]", "u_lane*.res_pp[20]", "u_lane*.res_pp[21]", "u_lane*.res_pp[22]",
+        "u_lane*.res_pp[23]", "u_lane*.res_band"]
+reason = "constant 0 in the hardened lane, which uses 19 bits of res_pp and has one band, so the lane's views give these pins no clock"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into chains after synthesis"
