@@ -36,18 +36,24 @@ module jte_ring_node (
     service_t    service;
     logic [2:0]  settle_count;
 
+    logic        line_valid;
+    logic        discard;
     logic        in_valid;
     logic [15:0] in_data;
+    logic        word_valid;
     logic [2:0]  position;
     logic [2:0]  packet_length;
     logic        local_packet;
     logic        served_packet;
+    logic        dropped_packet;
 
     logic        header;
     logic [2:0]  header_length;
     logic        header_local;
     logic        word_local;
     logic        word_served;
+    logic        word_dropped;
+    logic        node_idle;
     logic [2:0]  word_length;
     logic        last_word;
     logic        pass_in;
@@ -106,6 +112,22 @@ module jte_ring_node (
         end
     end
 
+    // Sample ring_in_valid also in reset, so that after the release the node knows whether a
+    // packet began while it was held. Such a packet is discarded up to the next gap.
+    always_ff @(posedge ring_clk) begin
+        line_valid <= ring_in_valid;
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            discard <= 1'b1;
+        end else begin
+            discard <= discard & line_valid & ring_in_valid;
+        end
+    end
+
+    assign word_valid = in_valid & ~discard;
+
     // decode the packet framing
     always_comb begin
         case (in_data[15:14])
@@ -116,13 +138,17 @@ module jte_ring_node (
         endcase
     end
 
-    assign header = in_valid & (position == 3'd0);
+    assign header = word_valid & (position == 3'd0);
     assign header_local = ~in_data[15] & (in_data[13:8] == NODE);
     assign word_local = header ? header_local : local_packet;
-    assign word_served = header ? (service == IDLE) : served_packet;
     assign word_length = header ? header_length : packet_length;
-    assign last_word = in_valid & (position + 3'd1 == word_length);
-    assign pass_in = in_valid & ~word_local;
+    assign last_word = word_valid & (position + 3'd1 == word_length);
+    assign pass_in = word_valid & ~word_local;
+
+    // class a request at its header
+    assign node_idle = (service == IDLE) & ~send_active & ~busy_valid;
+    assign word_served = header ? node_idle : served_packet;
+    assign word_dropped = header ? busy_valid : dropped_packet;
 
     // track the word position
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -131,14 +157,16 @@ module jte_ring_node (
             packet_length <= '0;
             local_packet <= 1'b0;
             served_packet <= 1'b0;
-        end else if (!in_valid || last_word) begin
+            dropped_packet <= 1'b0;
+        end else if (!word_valid || last_word) begin
             position <= '0;
         end else begin
             position <= position + 3'd1;
             if (header) begin
                 packet_length <= header_length;
                 local_packet <= header_local;
-                served_packet <= service == IDLE;
+                served_packet <= node_idle;
+                dropped_packet <= busy_valid;
             end
         end
     end
@@ -163,7 +191,7 @@ module jte_ring_node (
 
     // capture the served request
     always_ff @(posedge ring_clk) begin
-        if (in_valid && word_local && word_served) begin
+        if (word_valid && word_local && word_served) begin
             case (position)
                 3'd0: request_write <= in_data[14];
                 3'd1: request_address <= in_data;
@@ -217,7 +245,7 @@ module jte_ring_node (
                 end
 
                 IDLE: begin
-                    if (header && header_local) begin
+                    if (header && header_local && node_idle) begin
                         service <= RECEIVE;
                         service_tag <= in_data[7:4];
                         service_write <= in_data[14];
@@ -225,7 +253,7 @@ module jte_ring_node (
                 end
 
                 RECEIVE: begin
-                    if (!in_valid) begin
+                    if (!word_valid) begin
                         service <= IDLE;
                     end else if (last_word) begin
                         if (core_reset_seen || !core_ready_sync) begin
@@ -271,7 +299,7 @@ module jte_ring_node (
     end
 
     // hold one busy reply and count the rest
-    assign drop_event = last_word & word_local & ~word_served & busy_valid & ~start_busy;
+    assign drop_event = last_word & word_local & word_dropped;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -286,7 +314,7 @@ module jte_ring_node (
                 arrive_write <= in_data[14];
             end
 
-            if (last_word && word_local && !word_served && (!busy_valid || start_busy)) begin
+            if (last_word && word_local && !word_served && !word_dropped) begin
                 busy_valid <= 1'b1;
                 busy_tag <= arrive_tag;
                 busy_write <= arrive_write;
