@@ -45,17 +45,18 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.v.hash
 
 # Floorplan, scan, power grid and placement
 include flow/pnr.mk
+include flow/checks.mk
 
 # Continuous integration
 # Mutants join the bench checks from the first landing whose testbench passes.
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 CI_OUT := build/ci
 comma := ,
 CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Each part runs under make -k, so one failure still lets the others report.
-.PHONY: ci-function ci-lane ci-top
-ci: ci-function ci-lane ci-top
+.PHONY: ci-function ci-lane ci-top ci-cases cases
+ci: ci-cases ci-function ci-lane ci-top
 	@echo "ci: passed"
 
 ci-function:
@@ -90,3 +91,14 @@ signoff:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Testbench cases from the reference model
+cases:
+	python3 model/make_cases.py
+
+# Check the model against itself and the committed cases against the model
+ci-cases:
+	@echo "ci: reference model and testbench cases"
+	python3 model/selftest.py
+	python3 model/make_cases.py --out $(CI_OUT)/cases
+	diff -r --exclude=.gitkeep tests/cases $(CI_OUT)/cases

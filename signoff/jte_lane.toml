@@ -24,6 +24,10 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The capture buffers of the top, which the bench builds around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Partition port budgets
 # The SerDes pins keep the block's budget, from the lane clock pin. Every north-edge port starts
 # with 70% of the period outside the partition, which leaves the top its port register and wire.

@@ -1,0 +1,18 @@
+// Clock gate model
+
+// The enable is latched while the clock is low, and the scan enable opens
+// the gate in shift.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+    output GCLK;
+    input GATE;
+    input CLK;
+    input SCE;
+
+    reg enable_latched;
+
+    always @(CLK or GATE or SCE)
+        if (!CLK)
+            enable_latched <= GATE | SCE;
+
+    assign GCLK = CLK & enable_latched;
+endmodule
