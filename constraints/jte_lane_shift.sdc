@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the raw resets inactive. The tester keeps them high while shifting, and with test_mode
+# they bypass the synchronizers and reach every register, a path that shift never uses.
+set_case_analysis 1 [get_ports {core_rst_n lane_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

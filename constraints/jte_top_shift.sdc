@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the raw resets inactive. The tester keeps them high while shifting, and with test_mode
+# they bypass the synchronizers and reach every register, a path that shift never uses.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {map*_cn[*] map*_valid ring_out_data[*] ring_out_valid}]
