@@ -1,0 +1,96 @@
+# Project checks beside sign-off
+
+# Settings
+# Every check reads the latest database of each level (final, then routed,
+# then placed) and writes only under CHECKS_DIR. DAMAGE (gray, clock, cells,
+# x or scan) breaks a check's input on purpose.
+CHECKS_DIR ?= build/checks
+VIEWS_DIR ?= $(CHECKS_DIR)
+DAMAGE ?=
+STA ?= sta
+IVERILOG ?= iverilog -g2012
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+
+CHECK_ENV = THREADS=1 LANE_DIR=build/jte_lane LAYOUT_DIR=build/$(1) LEVEL=$(1)
+
+.PHONY: checks check-views check-gray check-clocks flat-timing check-utilization check-xcheck check-scan
+
+checks: check-gray check-clocks flat-timing check-utilization check-xcheck check-scan
+	@echo "checks: passed"
+
+# Netlist and parasitics of each level, from its latest database
+# The databases are never named as prerequisites, so that no check can
+# start a layout stage. The views are cheap and are written every time.
+check-views:
+	@for level in jte_lane jte_top; do \
+	    mkdir -p $(CHECKS_DIR)/$$level; \
+	    echo "views: $$level"; \
+	    $(call CHECK_ENV,$${level}) BUILD_DIR=$(CHECKS_DIR)/$$level openroad -no_init -exit scripts/check_views.tcl \
+	        > $(CHECKS_DIR)/$$level/views.log 2>&1 || { tail -20 $(CHECKS_DIR)/$$level/views.log; exit 1; }; \
+	done
+
+# Gray buses of the lane
+check-gray:
+	@mkdir -p $(CHECKS_DIR)/gray
+	@$(call CHECK_ENV,jte_lane) BUILD_DIR=$(CHECKS_DIR)/gray DAMAGE=$(DAMAGE) \
+	    openroad -no_init -exit scripts/check_gray.tcl 2>&1 | tee $(CHECKS_DIR)/gray/check.log | grep -v '^\['
+
+# Clock insertion and skew over the flat hierarchy
+check-clocks: check-views
+	@VIEWS_DIR=$(VIEWS_DIR) CORNER=slow DAMAGE=$(DAMAGE) $(STA) -no_init -exit scripts/check_clocks.tcl 2>&1 \
+	    | tee $(CHECKS_DIR)/clocks.log | grep -v -e '^Warning' -e '^OpenSTA' -e 'GNU' -e '^$$' -e 'software' -e 'WARRANTY'
+
+# Flat timing, each mode and corner in a session of its own
+flat-timing: check-views
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; for run in func-slow func-fast shift-slow shift-fast; do \
+	    VIEWS_DIR=$(VIEWS_DIR) MODE=$${run%-*} CORNER=$${run#*-} $(STA) -no_init -exit scripts/flat_timing.tcl \
+	        > $(CHECKS_DIR)/flat/$$run.log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|flat timing:|mode|func|shift|path|top to|lane to|read advance|parasitics)' \
+	        $(CHECKS_DIR)/flat/$$run.log || true; \
+	done; exit $$status
+
+# Utilization of each placed level
+check-utilization:
+	@status=0; for level in jte_lane jte_top; do \
+	    if ! $(call CHECK_ENV,$${level}) DAMAGE=$(DAMAGE) openroad -no_init -exit scripts/utilization.tcl 2>&1 \
+	        | grep -v -e '^\[INFO' -e '^OpenROAD' -e 'Features' -e 'licensed'; then status=1; fi; \
+	done; exit $$status
+
+# Cell models from Liberty, with the clock gate's own
+$(CHECKS_DIR)/cells/cells.v: $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Control outputs known after reset, gate level
+check-xcheck: check-views $(CHECKS_DIR)/cells/cells.v
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@echo "xcheck: compiling jte_top with both levels' netlists"
+	@$(IVERILOG) -o $(CHECKS_DIR)/xcheck/xcheck.vvp -s xcheck_tb tests/xcheck/xcheck_tb.sv \
+	    tests/scan/sg13g2_slgcp_1.v $(CHECKS_DIR)/cells/cells.v $(SRAM_MODELS) \
+	    $(VIEWS_DIR)/jte_lane/jte_lane.v $(VIEWS_DIR)/jte_top/jte_top.v > $(CHECKS_DIR)/xcheck/compile.log 2>&1 \
+	    || { cat $(CHECKS_DIR)/xcheck/compile.log; exit 1; }
+	@vvp -n $(CHECKS_DIR)/xcheck/xcheck.vvp $(if $(filter x,$(DAMAGE)),+damage) | tee $(CHECKS_DIR)/xcheck/sim.log
+	@grep -q '^ok   xcheck' $(CHECKS_DIR)/xcheck/sim.log
+
+# Scan shift through every chain, the lane alone and the top with all 15
+SCAN_LANE = $(if $(filter scan,$(DAMAGE)),$(CHECKS_DIR)/scan/damaged_lane.v,$(VIEWS_DIR)/jte_lane/jte_lane.v)
+check-scan: check-views $(CHECKS_DIR)/cells/cells.v
+	@mkdir -p $(CHECKS_DIR)/scan/lane $(CHECKS_DIR)/scan/top
+	@status=0; \
+	python3 scripts/scan_trace.py --lane $(VIEWS_DIR)/jte_lane/jte_lane.v --top $(VIEWS_DIR)/jte_top/jte_top.v \
+	    --include $(CHECKS_DIR)/scan/top/chains.svh \
+	    $(if $(filter scan,$(DAMAGE)),--damage $(CHECKS_DIR)/scan/damaged_lane.v) || status=1; \
+	python3 scripts/scan_trace.py --lane $(SCAN_LANE) --include $(CHECKS_DIR)/scan/lane/chains.svh > /dev/null || true; \
+	for level in lane top; do \
+	    echo "scan: compiling the $$level"; \
+	    $(IVERILOG) -o $(CHECKS_DIR)/scan/$$level/scan.vvp -s scan_tb -I $(CHECKS_DIR)/scan/$$level \
+	        $$( [ $$level = top ] && echo -DSCAN_TOP $(VIEWS_DIR)/jte_top/jte_top.v ) tests/scan/scan_tb.sv \
+	        tests/scan/sg13g2_slgcp_1.v $(CHECKS_DIR)/cells/cells.v $(SRAM_MODELS) $(SCAN_LANE) \
+	        > $(CHECKS_DIR)/scan/$$level/compile.log 2>&1 || { cat $(CHECKS_DIR)/scan/$$level/compile.log; status=1; }; \
+	    vvp -n $(CHECKS_DIR)/scan/$$level/scan.vvp | tee $(CHECKS_DIR)/scan/$$level/sim.log || status=1; \
+	    grep -q '^ok   scan' $(CHECKS_DIR)/scan/$$level/sim.log || status=1; \
+	done; exit $$status
