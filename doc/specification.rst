@@ -794,15 +794,24 @@ status) is loaded in the cycle the acknowledge rises.
 #. The ring side copies the reply, drops the request and sends the reply. The
    core drops the acknowledge when it sees the request low.
 
-The core is ready once it has seen the request low for 3 cycles after its
-reset. A core reset clears the acknowledge and the ready flag. The ring side
-keeps a sticky flag, set while its synchronized ready is 0. If the flag is set
-while the ring side waits for an acknowledge, it drops the request and answers
-status "core in reset". It clears the flag once it is idle and sees the core
-ready. A request that arrives while the flag is set is answered with that
-status at once. Because the core is not ready until it has seen the request
-low, a short core reset never lets the core run a request that the ring has
-already refused.
+The core is ready once its synchronized request has read low in 3
+consecutive cycles after its reset. The synchronizer reads low for its first
+2 cycles, so at least the last of those samples is real. A core reset clears the acknowledge and the ready flag. The ring side
+keeps a sticky flag, set while its synchronized ready is 0. A request that
+arrives while the flag is set is answered with status "core in reset" at once
+and never raised. If the flag is set while the ring side waits for an
+acknowledge, it keeps the request up for 128 more ``ring_clk`` cycles
+(2.56 us, longer than the longest access of 258 core cycles plus both
+synchronizers). A core that saw the request low before it rose takes it and
+answers in that time, and the reply carries the access's own status. A core
+that did not see it low never takes it, so the ring side then drops the
+request and answers "core in reset", and the access did not happen. The flag
+clears once the ring side is idle and sees the core ready.
+
+One case stays open by nature. If the core resets after it has taken a
+write but before the ring side has seen the acknowledge, the reply says "core
+in reset" although the write may have landed. Read the target back after
+such a reply.
 
 A ring reset drops the request. If the core had taken the access, it
 completes it, a write in full, and raises the acknowledge as soon as it sees

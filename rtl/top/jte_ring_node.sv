@@ -35,6 +35,7 @@ module jte_ring_node (
 
     service_t    service;
     logic [2:0]  settle_count;
+    logic [6:0]  late_count;
 
     logic        line_valid;
     logic        discard;
@@ -229,6 +230,7 @@ module jte_ring_node (
         if (!ring_rst_n) begin
             service <= SETTLE;
             settle_count <= '0;
+            late_count <= '0;
             request <= 1'b0;
             service_tag <= '0;
             service_write <= 1'b0;
@@ -271,19 +273,27 @@ module jte_ring_node (
                         service <= SEND;
                     end else if (!acknowledge_sync) begin
                         request <= 1'b1;
+                        late_count <= '0;
                         service <= WAIT_ACK;
                     end
                 end
 
+                // Keep the request up after a core reset. A core that saw it low before its rise
+                // takes it and answers once its access ends, at most a lane timeout of 258 core
+                // cycles later; a core that did not will never take it. Only when that time has
+                // passed is the request withdrawn and the reply marked in reset.
                 WAIT_ACK: begin
                     if (acknowledge_sync) begin
                         request <= 1'b0;
                         service_status <= reply_status;
                         service <= SEND;
                     end else if (core_reset_seen) begin
-                        request <= 1'b0;
-                        service_status <= STATUS_IN_RESET;
-                        service <= SEND;
+                        late_count <= late_count + 7'd1;
+                        if (late_count == 7'd127) begin
+                            request <= 1'b0;
+                            service_status <= STATUS_IN_RESET;
+                            service <= SEND;
+                        end
                     end
                 end
 
