@@ -246,7 +246,9 @@ Every crossing path is bounded, and no       sign-off timing (constrained, excep
 bound is longer than 6.0 ns                  the early check in CI
 Gray-bus spread within 1.0 ns and delay      ``make check-gray`` on the lane database, which
 within 6.0 ns, every bus of all four lanes   all four lanes share
-Gray coding, one bit per edge                testbench assertion on every launch register
+Gray coding, one bit per edge                assertions in the receive path on the write
+                                             pointer, read pointer and word counter launch
+                                             registers, active in every bench run
 No stale pointer compared after a restart    bench runs of each reset alone in mid-traffic,
                                              of a stopped lane clock and of a software
                                              restart
@@ -258,3 +260,12 @@ No chain ends on a synchronizer              sign-off crossing check after layou
 
 The sign-off crossing check does not judge Gray coding, data stability,
 reconvergence or the order of resets, which is why the bench covers those.
+The interpolator phase is only registered from ``serdes_phase``, so its one
+step per ``lane_clk`` is a rule for the SerDes. No assertion holds it, because
+the bench moves its phase to a new centre in one jump in some runs.
+
+In shift mode both ends of every crossing are on ``test_clk``, and the hold
+cuts of the crossing bounds then lie inside one clock. They remove no real
+check. With ``scan_en`` at 1 every register is a scan flop whose next state is
+``SCD``, by the cell's function ``(SCE & SCD) | (!SCE & D)``, so no functional
+``D`` input is captured while shifting.

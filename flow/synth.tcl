@@ -27,6 +27,9 @@ yosys hierarchy -check -top $level
 yosys proc
 yosys flatten
 
+# Drop the RTL's assertions, which serve simulation only
+yosys chformal -remove
+
 # Drop the lane's default parameter, which the hardened macro does not have
 if {$level ne "jte_lane"} {
     yosys setparam -unset BANDS t:jte_lane

@@ -482,4 +482,14 @@ module jte_lane_rx (
         .software_restart  (software_restart)
     );
 
+    // Check the Gray launch registers
+    // Each bus may move by one bit per edge only while the other side can look at it. A restart
+    // clears a pointer at once, but the far side is then held in reset, so those edges are left out.
+    wptr_gray_step: assert property (@(posedge lane_clk) disable iff (!write_rst_n)
+        $countones(wptr_gray ^ $past(wptr_gray)) <= 1);
+    words_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_rst_n)
+        $countones(words_gray ^ $past(words_gray)) <= 1);
+    rptr_gray_step: assert property (@(posedge core_clk) disable iff (!read_rst_n)
+        restarting || $past(restarting) || $countones(rptr_gray ^ $past(rptr_gray)) <= 1);
+
 endmodule
