@@ -116,7 +116,8 @@
       "tests/cases/mask_setup.hex",
       "tests/cases/tie_expected.hex",
       "tests/cases/otu_frame.hex",
-      "tests/cases/error_expected.hex"
+      "tests/cases/error_expected.hex",
+      "tests/cases/band_exact.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -128,7 +129,9 @@
       "+test=ring",
       "+test=mapper",
       "+test=capture",
-      "+test=tie"
+      "+test=tie",
+      "+test=limits",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -173,6 +173,31 @@ def tie_cases():
     write_hex("tie_expected.hex", values, 8, "increments of the TIE run lanes, the word-rate bounds, the loop offset and its TIE drop")
 
 
+# Band configurations whose output depends on one sample only, so a constant TIE gives a known result:
+# a gain that puts the low-pass sum one below a rounding step, and gains of +-4 that saturate both sections
+EXACT_BANDS = [
+    [512, 0, 0, 0, 0, 16383, 0, 0, 0, 0],
+    [131071, 0, 0, 0, 0, -131072, 0, 0, 0, 0],
+]
+EXACT_TIE = [
+    [0, 1, 2, -2],
+    [1, -1, -200000, 200000],
+]
+
+
+def exact_cases():
+    values = []
+    for coefficients, ties in zip(EXACT_BANDS, EXACT_TIE):
+        values += [c & 0xFFFFFFFF for c in coefficients]
+        for tie in ties:
+            band = measure.Band(coefficients, 0, 0)
+            for _ in range(3):
+                pp, ms = band.sample(tie)
+            values += [tie & 0xFFFFFFFF, pp, ms]
+    write_hex("band_exact.hex", values, 8,
+              "per configuration: ten coefficients, then TIE, pp and ms of one-sample windows for four TIE values")
+
+
 def main():
     global CASES
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
@@ -182,6 +207,7 @@ def main():
     error_cases()
     tie_cases()
     band_cases()
+    exact_cases()
     otu_cases()
 
 

@@ -81,6 +81,13 @@ last = [r for r in results if r][-1]
 # Rounding leaves a constant below one TIE step (64 units) in the high-pass section
 check(last[0] == 0 and last[1] < 64 * 64, "a phase ramp gives less than one step of band output (%d, %d)" % last)
 
+# one-sample bands: 16,383 x h with h = 1 lies one below a rounding step, gains of +-4 saturate both sections
+band = measure.Band([512, 0, 0, 0, 0, 16383, 0, 0, 0, 0], 0, 0)
+check([band.sample(t) for t in (1, 2, -2)] == [(0, 0), (0, 1), (0, 1)], "rounding of a sum one below and at a half step")
+band = measure.Band([131071, 0, 0, 0, 0, -131072, 0, 0, 0, 0], 0, 0)
+check(band.sample(1) == (0, 1024 * 1024), "gains of +4 and -4 give y = -1,024 for one TIE step")
+check(band.sample(-200000) == (0, 0xFFFFFFFF), "a saturated band input saturates the mean square")
+
 # the frequency loop keeps TIE in range over one second at +-100 ppm
 for ppm in (100, -100):
     largest = measure.ramp_tie(ppm, 1.0, acquire=True)

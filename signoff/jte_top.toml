@@ -65,12 +65,6 @@ modes = ["func"]
 reason = "raw core and ring resets, released through the top's own reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "lane_rst_n*"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset released while shifting"
-
-[[crossing]]
 scheme = "static"
 from = ["u_lane*.res_pp[19]", "u_lane*.res_pp[20]", "u_lane*.res_pp[21]", "u_lane*.res_pp[22]",
         "u_lane*.res_pp[23]", "u_lane*.res_band"]
@@ -82,3 +76,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and are stitched into chains after synthesis"
+
+# Coverage: code that no input reaches
+[[coverage.exclude]]
+module = "jte_rx_framer"
+text = ["default: begin"]
+reason = "the alignment state holds one of three codes, and no transition leads to the fourth"
+
+[[coverage.exclude]]
+module = "jte_mask_check"
+text = ["default: state <= PICK;"]
+reason = "the checker state holds one of five codes, and no transition leads to the other three"
+
+[[coverage.exclude]]
+module = "jte_mask_check"
+text = ["end else if (res_valid[n] && !push) begin"]
+reason = "with BANDS = 1 a lane emits at most one result per 128-cycle schedule, and the checker takes a result from the queues every 5 cycles, so no two-entry queue is ever full"
+
+[[coverage.exclude]]
+module = "jte_register_bus"
+text = ["default: ;"]
+reason = "a bad address and a capture write finish in ISSUE, so only top, mask, capture-read and lane accesses reach WAIT"
+
+[[coverage.exclude]]
+module = "jte_register_bus"
+text = ["default: state <= IDLE;"]
+reason = "the executor state holds one of five codes, and no transition leads to the other three"
+
+[[coverage.exclude]]
+module = "jte_ring_node"
+text = ["default: service <= IDLE;"]
+reason = "the service state holds one of six codes, and no transition leads to the other two"
+
+[[coverage.exclude]]
+module = "jte_tie"
+text = ["slope_difference[31]"]
+reason = "the unwrapped phase moves -64 to +63 steps per running cycle, so two samples 128 cycles apart differ by at most 8,192 steps and sat16 never acts"
+
+[[coverage.exclude]]
+module = "jte_tie"
+text = ["acquire_difference[31]"]
+reason = "an acquisition spans 512 ticks of at most 8,192 steps each, at most 4,194,304 steps, so sat24 never acts"
