@@ -71,15 +71,9 @@ ci-lane:
 # The placed lane's views let the top's early run judge the paths into the partitions.
 ci-top:
 	@echo "ci: top synthesis and constraints"
-	$(MAKE) abstract LEVEL=jte_lane
+	$(MAKE) abstract LEVEL=jte_lane VIEW_STAGE=6_place
 	$(MAKE) synth LEVEL=jte_top
 	signoff run signoff/jte_top.toml --early build/jte_top/1_synth.v -j $(THREADS) --out $(CI_OUT)/top_early
-
-# Stages still to be written
-.PHONY: cts route final
-cts route final:
-	@echo "$@: this stage of $(LEVEL) is not written yet"
-	@exit 1
 
 # Sign-off of both levels from a clean build
 # The lane runs first because the top reads its views.

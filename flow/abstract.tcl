@@ -2,7 +2,11 @@
 
 set ::abstract_views 1
 source flow/setup.tcl
-load_stage $build_dir/6_place.odb
+set stage $::env(VIEW_STAGE)
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+}
+load_stage $build_dir/$stage.odb
 
 # Physical view. The lane holds nothing on TopMetal1 but its supply straps, so
 # the view drops that layer's obstruction and the top's straps run on over
@@ -32,7 +36,19 @@ if {$::env(VIEW) eq "lef"} {
     exit
 }
 
-# Timing view of one corner. Clocks are still ideal at this stage, so the
-# arcs leave out the lane's own clock insertion.
-estimate_parasitics -placement
+# Timing view of one corner. From the routed lane the clocks are
+# propagated, so each arc and the clock pins' insertion count the lane's own
+# tree, with the corner's extracted parasitics. Views from placement have
+# ideal clocks and leave that insertion out.
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    # The typical corner takes the extraction as it is.
+    set spef $build_dir/final.spef
+    if {$corner ne "typ_1p20V_25C"} {
+        set spef $build_dir/final_$corner.spef
+    }
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib

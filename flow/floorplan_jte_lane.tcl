@@ -39,8 +39,11 @@ set table_y [expr {$core_y0 + floor(($core_y1 - $table_depth - $table_height - $
 place_macro -macro_name [$sine getName] -location [list $core_x0 $table_y] -orientation MX -exact
 set sine_x1 [ord::dbu_to_microns [[$sine getBBox] xMax]]
 
-# Let the two halos meet, so no strip of rows is left between the tables
-set wander_x [expr {$core_x0 + ceil(($sine_x1 + 2 * $halo - $core_x0) / $site_width) * $site_width}]
+# Leave a routing channel between the tables. Metal2 to Metal4 cannot
+# cross a table, and the global router does not detour a net from above a
+# table to below it as far as the strip east of the tables.
+set table_channel 40.0
+set wander_x [expr {$core_x0 + ceil(($sine_x1 + 2 * $halo + $table_channel - $core_x0) / $site_width) * $site_width}]
 place_macro -macro_name [$wander getName] -location [list $wander_x $table_y] -orientation MX -exact
 
 # Add keep-outs and cut rows
@@ -48,6 +51,28 @@ foreach macro [list $elastic $sine $wander] {
     macro_keepouts $macro $halo $pin_keepout
 }
 cut_rows -halo_width_x $halo
+
+# Keep the channel and the strip east of the tables free of cells
+# Every net between the north edge and the logic below the tables (about
+# 450) crosses in one of them. Cells placed there took the tracks they need
+# and left the global route with overflow.
+set wander_x1 [ord::dbu_to_microns [[$wander getBBox] xMax]]
+set channel_y0 [expr {$table_y - $halo}]
+set channel_y1 [expr {$table_y + $table_height + $halo}]
+# Both also cover the corners beside each table's pin edge, where a cell
+# would leave too little P-well between its N-well and the table's (NW.b1).
+create_blockage -region [list $sine_x1 $channel_y0 $wander_x $channel_y1]
+create_blockage -region [list $wander_x1 $channel_y0 $core_x1 $channel_y1]
+
+# Remove the rows between the tables, whose rails would have no strap of
+# their own net to join
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box xMin]] >= $sine_x1 + $halo - 0.01
+            && [ord::dbu_to_microns [$box xMax]] <= $wander_x - $halo + 0.01} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # South edge: the receive side east of the elastic buffer
 set south_x0 [expr {$elastic_x1 + $halo}]

@@ -28,7 +28,13 @@ set lanes_width [expr {[llength $lanes] * $lane_pitch - $channel}]
 set core_width [expr {ceil($lanes_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set strip_area [expr {($cell_area * $growth + $table_area) / $utilization}]
-set strip_rows [expr {int(ceil($strip_area / $core_width / $row_height))}]
+
+# Make the strip half as tall again as the utilization asks. Every net from
+# a lane to the top's units runs east-west in the strip on Metal3 and
+# Metal5, since the lanes block Metal1 to Metal5. The global router left
+# about 32,000 overflow at the utilization's 294.84 um and none at 438.48 um.
+set routing_height 1.5
+set strip_rows [expr {int(ceil($routing_height * $strip_area / $core_width / $row_height))}]
 set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 set core_height [expr {($lane_rows + $strip_rows) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -28,13 +28,25 @@ if {$design eq "jte_lane"} {
 set strap_offset [expr {fmod($strap_x - $core_x0 + 10 * $strap_pitch, $strap_pitch)}]
 puts [format "TopMetal1 straps every %.1f um from x = %.2f um" $strap_pitch $strap_x]
 
-# Cell rows and TopMetal1. Metal5 straps run only over the SRAMs: in the
-# cell area they block the stacked vias from the rails to TopMetal1.
+# Cell rows and TopMetal1
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps across the lane's cell rows
+# A Metal5 strap that lies on a rail of its own net takes that rail's via
+# stack to TopMetal1 away, and pdngen then stops (PDN-0179). Each strap is
+# therefore centred between two rails, one and a half rows above the core's
+# edge, and the other net's strap sits an odd number of rows (9) higher.
+if {$design eq "jte_lane"} {
+    set row_height 3.78
+    set metal5_width 1.8
+    add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $strap_pitch \
+        -offset [expr {1.5 * $row_height}] -spacing [expr {9 * $row_height - $metal5_width}]
+    add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
 
 # SRAMs: Metal5 straps across their Metal4 supply pins, which lie in a band
 # 47 um deep along the pin edge, so the pitch keeps at least two straps of

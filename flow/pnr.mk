@@ -1,4 +1,4 @@
-# Floorplan, scan, power grid and placement
+# Floorplan, scan, power grid, placement, clock tree, routing and GDS
 # Included by the Makefile, which gives LEVEL, BUILD, THREADS, FORCE and stamp.
 
 OPENROAD ?= openroad
@@ -22,19 +22,25 @@ define openroad_run
     || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan scan pdn gplace place picture abstract check-place check-floorplan
+.PHONY: floorplan scan pdn gplace place picture abstract check-place check-floorplan cts grt route final
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 gplace: $(BUILD)/5_gplace.odb
 place: $(BUILD)/6_place.odb
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_drt.odb
 
-# The top floorplan needs the placed lane's views
+# The top needs the lane's views, and its GDS needs the lane's GDS
 ifeq ($(LEVEL),jte_top)
 TOP_INPUTS := $(LANE_DIR)/jte_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/jte_lane_$(corner).lib)
 $(TOP_INPUTS): FORCE
 	$(MAKE) abstract LEVEL=jte_lane
+
+$(LANE_DIR)/final.gds: FORCE
+	$(MAKE) $(LANE_DIR)/final.gds LEVEL=jte_lane
 endif
 
 # Floorplan
@@ -46,7 +52,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.odb.hash
 	$(call openroad_run,flow/floorplan.tcl,2_floorplan)
 
 # Scan flops
-$(BUILD)/3_scan.odb.hash: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/scan.tcl FORCE
+$(BUILD)/3_scan.odb.hash: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/scan.tcl flow/scan_chains.tcl FORCE
 	$(call stamp,$(LEVEL))
 
 $(BUILD)/3_scan.odb: $(BUILD)/3_scan.odb.hash
@@ -60,7 +66,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.odb.hash
 	$(call openroad_run,flow/pdn.tcl,4_pdn)
 
 # Global placement
-$(BUILD)/5_gplace.odb.hash: $(BUILD)/4_pdn.odb $(SDC) flow/setup.tcl flow/global_place.tcl FORCE
+$(BUILD)/5_gplace.odb.hash: $(BUILD)/4_pdn.odb $(SDC) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl FORCE
 	$(call stamp,$(LEVEL))
 
 $(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.odb.hash
@@ -74,6 +80,59 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.odb.hash
 	$(call openroad_run,flow/place.tcl,6_place)
 	@grep -E '^(clock|utilization)' $(BUILD)/reports/6_place.rpt
 
+# Clock trees and timing repair. Stages from here on load the slow and the
+# fast corner together, so that repair sees setup and hold at once.
+STAGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+$(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
+        flow/lane_clock_tap.tcl flow/report_lane.tcl FORCE
+	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.odb.hash
+	$(call openroad_run,flow/cts.tcl,7_cts,CORNERS="$(STAGE_CORNERS)")
+	@grep -E '^(slack setup|slack hold|arrival registers)' $(BUILD)/reports/7_cts.rpt
+
+# Global route, antennas and timing on the routed wires
+$(BUILD)/8_grt.odb.hash: $(BUILD)/7_cts.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/grt.tcl FORCE
+	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
+
+$(BUILD)/8_grt.odb: $(BUILD)/8_grt.odb.hash
+	$(call openroad_run,flow/grt.tcl,8_grt,CORNERS="$(STAGE_CORNERS)")
+	@grep -E '^(overflow|antenna|slack setup|slack hold)' $(BUILD)/reports/8_grt.rpt
+	@klayout -b -r flow/congestion_picture.py -rd layout=$(BUILD)/8_grt.def \
+	    -rd markers=$(BUILD)/reports/8_grt_congestion_final.rpt \
+	    -rd lefs="$(if $(filter jte_top,$(LEVEL)),$(LANE_DIR)/jte_lane.lef)" -rd out=$(BUILD)/8_grt.png \
+	    > $(BUILD)/logs/8_grt_picture.log 2>&1 || { tail -20 $(BUILD)/logs/8_grt_picture.log; exit 1; }
+
+# Detailed route, only from a global route without overflow and with
+# timing within 5% of each period
+$(BUILD)/9_drt.odb.hash: $(BUILD)/8_grt.odb flow/setup.tcl flow/report_stage.tcl flow/drt.tcl FORCE
+	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
+
+$(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
+	$(call openroad_run,flow/drt.tcl,9_drt,CORNERS="$(STAGE_CORNERS)")
+	@grep -E '^(router markers|antenna|slack setup|slack hold)' $(BUILD)/reports/9_drt.rpt
+
+# Fill, final database and GDS
+$(BUILD)/final.odb.hash: $(BUILD)/9_drt.odb flow/setup.tcl flow/report_stage.tcl flow/report_lane.tcl flow/finish.tcl FORCE
+	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
+
+$(BUILD)/final.odb: $(BUILD)/final.odb.hash
+	$(call openroad_run,flow/finish.tcl,final,CORNERS="$(STAGE_CORNERS)")
+	@grep -E '^(slack setup|slack hold|utilization)' $(BUILD)/reports/final.rpt
+
+# The top's GDS takes the routed lane's own GDS
+STREAM_BLOCKS := $(if $(filter jte_top,$(LEVEL)),$(LANE_DIR)/jte_lane.lef:$(LANE_DIR)/final.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py $(if $(STREAM_BLOCKS),$(LANE_DIR)/final.gds)
+	@echo "$(LEVEL) gds: $@"
+	@klayout -b -r flow/stream.py -rd layout=$(BUILD)/final.def -rd blocks="$(STREAM_BLOCKS)" -rd out=$@ \
+	    > $(BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(BUILD)/logs/final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/final_gds.log
+
+# Everything sign-off reads from a level; the lane adds its views for the top
+final: $(BUILD)/final.gds $(if $(filter jte_lane,$(LEVEL)),abstract)
+
 # Layout picture
 picture: $(BUILD)/6_place.png
 
@@ -83,17 +142,19 @@ $(BUILD)/6_place.png: $(BUILD)/6_place.odb scripts/layout_picture.py
 	    -rd lefs="$(if $(filter jte_top,$(LEVEL)),$(LANE_DIR)/jte_lane.lef)" -rd out=$@ \
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
-# Lane views for the top, each corner in a session of its own
+# Lane views for the top, each corner in a session of its own. They come
+# from the routed lane; VIEW_STAGE=6_place gives quick views from placement.
+VIEW_STAGE ?= final
 abstract: $(foreach corner,$(LANE_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
 
-$(BUILD)/abstract.hash: $(BUILD)/6_place.odb $(SDC) flow/setup.tcl flow/abstract.tcl FORCE
-	$(call stamp,$(LEVEL))
+$(BUILD)/abstract.hash: $(BUILD)/$(VIEW_STAGE).odb $(SDC) flow/setup.tcl flow/abstract.tcl FORCE
+	$(call stamp,$(LEVEL) $(VIEW_STAGE))
 
 $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.hash
-	$(call openroad_run,flow/abstract.tcl,abstract_lef,CORNER=slow_1p08V_125C VIEW=lef)
+	$(call openroad_run,flow/abstract.tcl,abstract_lef,CORNER=slow_1p08V_125C VIEW=lef VIEW_STAGE=$(VIEW_STAGE))
 
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.hash $(BUILD)/$(LEVEL).lef
-	$(call openroad_run,flow/abstract.tcl,abstract_$*,CORNER=$* VIEW=lib)
+	$(call openroad_run,flow/abstract.tcl,abstract_$*,CORNER=$* VIEW=lib VIEW_STAGE=$(VIEW_STAGE))
 
 # Placement checks for CI: constraints, macros and supplies
 check-place: $(BUILD)/5_gplace.odb

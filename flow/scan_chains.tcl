@@ -125,14 +125,31 @@ proc stitch_chain {index flops} {
     set old [$out getNet]
     if {$old ne "NULL" && $old ne $net} {
         $out disconnect
+        # Only a tie, or a buffer fed by a tie, held the port low. A buffer
+        # that repair put on a stitched chain's end drives logic too and stays.
         foreach iterm [$old getITerms] {
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set from_tie [string match sg13g2_tie* $master]
+            if {[string match sg13g2_buf_* $master]} {
+                set input_net [[$inst findITerm A] getNet]
+                if {$input_net ne "NULL" && [$input_net getFirstOutput] ne "NULL"} {
+                    set from_tie [string match sg13g2_tie* [[[[$input_net getFirstOutput] getInst] getMaster] getName]]
+                }
+            }
+            if {$from_tie} {
                 odb::dbInst_destroy $inst
             }
         }
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
             odb::dbNet_destroy $old
+        } elseif {[$old getName] eq [$out getName]} {
+            # A chain stitched again leaves its old last flop's net behind, still
+            # named after the port, which the written netlist would drive twice.
+            $old rename "[[[$old getFirstOutput] getInst] getName]_q"
         }
     }
     if {$old ne $net} {

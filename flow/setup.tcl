@@ -74,11 +74,38 @@ proc read_timing_constraints {} {
     set_wire_parasitics
 }
 
-# Wire models from the technology LEF. Signals mostly run on Metal2 and Metal3,
-# clock trunks on Metal4 and Metal5.
+# Wire models. The technology LEF's capacitance is about 2.5 times below
+# what the kit's extraction rules give, so placement and repair saw routed
+# nets as far too fast (a lane's slack fell from +0.06 ns at global route
+# to -3.6 ns once extracted). The layer values are those that the kit's
+# LibreLane configuration gives from its own correlation with OpenRCX,
+# scaled for each corner: on a routed lane, six long nets had 1.4 to 2.2
+# times (median 1.65) the wire capacitance that the global-route estimate
+# gave them, in an extraction scaled by 1.12 for the slow corner as
+# sign-off does, and 0.88 for the fast one.
+# Signals mostly run on Metal2 and Metal3, clock trunks on Metal4 and Metal5.
 proc set_wire_parasitics {} {
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    foreach corner_name $::corners {
+        set scale [dict get {slow 1.6 typ 1.45 fast 1.3} [lindex [split $corner_name _] 0]]
+        set option {}
+        if {[llength $::corners] > 1} {
+            set option [list -corner $corner_name]
+        }
+        foreach {layer resistance capacitance} {
+            Metal1 8.54576e-03 1e-10
+            Metal2 2.53519e-03 1.69121e-04
+            Metal3 1.54329e-03 1.82832e-04
+            Metal4 6.31424e-04 1.66454e-04
+            Metal5 6.84051e-04 8.57431e-05
+        } {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$scale * $capacitance}] {*}$option
+        }
+        foreach {via resistance} {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3} {
+            set_layer_rc -via $via -resistance $resistance {*}$option
+        }
+        set_wire_rc -signal -layers {Metal2 Metal3} {*}$option
+        set_wire_rc -clock -layers {Metal4 Metal5} {*}$option
+    }
 }
 
 # Instances by master name

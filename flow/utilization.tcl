@@ -12,6 +12,9 @@ proc core_utilization {} {
     set lane_height 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master getName] eq "jte_lane"} {
             set box [$inst getBBox]

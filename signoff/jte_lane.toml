@@ -79,12 +79,6 @@ from = ["core_rst_n", "lane_rst_n", "u_rx.restarting", "u_lane_reset.stage2"]
 modes = ["func"]
 reason = "raw resets and restart requests, released through a reset synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lane_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while shifting"
-
 # Constant outputs
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,142 @@
+# Global route, antennas and timing at global route
+
+source flow/setup.tcl
+source flow/report_stage.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/7_cts.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report $build_dir/reports/8_grt.rpt
+
+# Diodes at the lanes' edges
+# A lane's view has no antenna values, so check_antennas cannot see the
+# top's wire charging a gate inside the lane, or a lane's wire charging a top
+# gate. Each net that crosses a lane edge gets a diode beside the lane pin
+# and one beside every top gate that a lane output drives.
+if {$design eq "jte_top"} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach lane [insts_of jte_lane] {
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            # A SerDes net runs straight from its port below the lane and needs none.
+            set places {}
+            lassign [$iterm getAvgXY] found x y
+            set short 0
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                if {abs([$box yCenter] - $y) + abs([$box xCenter] - $x) < [ord::microns_to_dbu 100]} {
+                    set short 1
+                }
+            }
+            if {$found && !$short} {
+                lappend places [list $x $y]
+            }
+            if {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$lane getMaster]} {
+                        lassign [$load getAvgXY] found x y
+                        if {$found} {
+                            lappend places [list $x $y]
+                        }
+                    }
+                }
+            }
+            foreach place $places {
+                lassign $place x y
+                set diode [odb::dbInst_create $block $diode_master "lane_diode_$count"]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                incr count
+            }
+        }
+    }
+    puts "grt: $count diodes at the lane edges"
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
+
+# Routing capacity
+# Metal3 keeps half its tracks for pin access. Metal2 and Metal4 keep less
+# than the usual 0.65 and 0.15, because they alone carry the nets that
+# cross the lane's row of tables, through the channels beside them.
+set layers {}
+set tech [ord::get_db_tech]
+for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLayer]} {incr level} {
+    lappend layers [[$tech findRoutingLayer $level] getName]
+}
+foreach layer $layers {
+    set adjustment 0.1
+    if {$layer eq "Metal2"} {
+        set adjustment 0.3
+    } elseif {$layer eq "Metal3"} {
+        set adjustment 0.5
+    }
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "grt: routing on $layers"
+
+# Route and repair timing on the routed wires
+# Repair cells are routed incrementally. When the incremental router stops,
+# as it did once on a lane with a wrapped edge count ("GRT-0229 Vertical
+# edge usage exceeds the maximum allowed ... usage=65535"), the whole design
+# is routed again, which moves other nets too (a lane went from +0.05 ns
+# to -0.6 ns that way), so repair continues for up to five rounds.
+file delete $build_dir/reports/8_grt_congestion.rpt $build_dir/reports/8_grt_congestion_final.rpt
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/8_grt_congestion.rpt
+if {[file exists $build_dir/reports/8_grt_congestion.rpt]} {
+    file copy $build_dir/reports/8_grt_congestion.rpt $build_dir/reports/8_grt_congestion_final.rpt
+}
+for {set round 1} {$round <= 5} {incr round} {
+    estimate_parasitics -global_routing
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    puts [format "grt: round %d, worst setup %.3f ns, worst hold %.3f ns" $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    repair_timing -hold -hold_margin 0.06
+    detailed_placement
+    global_connect
+    file delete $build_dir/reports/8_grt_congestion_final.rpt
+    if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt_congestion_final.rpt} message]} {
+        puts "grt: incremental route stopped ($message), routing everything again"
+        global_route -congestion_iterations 100 -allow_congestion -verbose \
+            -congestion_report_file $build_dir/reports/8_grt_congestion_final.rpt
+    }
+}
+check_placement -verbose
+
+# Repair antennas on the final global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $build_dir/reports/8_grt_antenna.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage $report
+
+# Count what is left of the overflow and the antenna violations
+set overflow 0
+set congestion_file $build_dir/reports/8_grt_congestion_final.rpt
+if {[file exists $congestion_file]} {
+    set congestion [open $congestion_file]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
+        incr overflow $count
+    }
+    close $congestion
+}
+report_line $report "overflow $overflow"
+report_line $report "antenna violations [ant::antenna_violation_count]"
+
+save_stage 8_grt
+write_def $build_dir/8_grt.def

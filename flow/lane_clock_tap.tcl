@@ -1,0 +1,120 @@
+# Lane core clock taps in the top's tree
+
+source flow/report_lane.tcl
+
+# Mean arrival of the top's own registers on a clock at one corner
+proc top_register_mean {clock corner} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        lappend times [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Clock arrival at a driver's output pin, midway between early and late
+proc pin_arrival {pin_name clock corner} {
+    set pin [get_pins $pin_name]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# Move each lane's core_clk pin up its branch to the net whose arrival,
+# with the lane's own register insertion added, comes nearest the mean of
+# the top's registers. The tree builder balances a lane by the earliest
+# sink in its view, which is an SRAM tapped early, so it clocks the lane's
+# registers about 1 ns after the top's.
+proc tap_lane_clocks {corner} {
+    set top_mean [top_register_mean core_clk $corner]
+    set target [expr {$top_mean - [lane_register_mean core_clk $corner]}]
+    puts [format "cts: top registers at %.3f ns, so lane core_clk pins are wanted at %.3f ns" $top_mean $target]
+    foreach lane [insts_of jte_lane] {
+        set iterm [$lane findITerm core_clk]
+        set net [$iterm getNet]
+        set best $net
+        set best_error inf
+        set upstream $net
+        while {$upstream ne "NULL"} {
+            set driver [$upstream getFirstOutput]
+            if {$driver eq "NULL"} {
+                # The port itself drives this net.
+                set arrival 0.0
+            } else {
+                set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+                set arrival [pin_arrival $driver_pin core_clk $corner]
+            }
+            set error [expr {abs($arrival - $target)}]
+            if {$error < $best_error} {
+                set best $upstream
+                set best_error $error
+            }
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+        if {$best ne $net} {
+            puts "cts: [$lane getName]/core_clk tapped from [$best getName]"
+            $iterm disconnect
+            $iterm connect $best
+        }
+    }
+}
+
+# Delay the top's register tree by whole buffers until its mean arrival
+# meets the lanes' registers, which sit behind a long branch to each lane
+proc delay_top_registers {corner} {
+    set lane_times [dict values [lane_register_arrivals $corner]]
+    set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
+    # Each buffer goes right after the root buffer of the register tree.
+    set root [[[ord::get_db_block] findNet core_clk_regs] getFirstOutput]
+    for {set count 0} {$count < 20} {incr count} {
+        set top_mean [top_register_mean core_clk $corner]
+        puts [format "cts: lane registers at %.3f ns, top registers at %.3f ns" $lane_mean $top_mean]
+        if {$lane_mean - $top_mean < 0.06} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [[$root getNet] getName] \
+            -buffer_name register_delay_$count -net_name register_delay_$count
+        estimate_parasitics -placement
+    }
+}
+
+# Mean register arrival of each lane, seen from the top
+proc lane_register_arrivals {corner} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] core_clk] {
+        set inst [$pin instance]
+        if {[[$inst cell] name] eq "jte_lane"} {
+            set arrival [sta::time_sta_ui [dict get $corners $corner]]
+            dict set found [get_full_name $inst] [expr {$arrival + [lane_register_mean core_clk $corner]}]
+        }
+    }
+    return $found
+}
+
+# Put buffers ahead of each lane that arrives well before the latest one,
+# because the lanes nearest the root are reached sooner than those at the ends
+proc pad_lane_clocks {corner} {
+    set count 0
+    for {set round 0} {$round < 8} {incr round} {
+        set arrivals [lane_register_arrivals $corner]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set padded 0
+        dict for {lane time} $arrivals {
+            if {$latest - $time > 0.1} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $lane/core_clk] \
+                    -buffer_name lane_clock_delay_$count -net_name lane_clock_delay_$count
+                incr count
+                set padded 1
+            }
+        }
+        if {!$padded} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    dict for {lane time} [lane_register_arrivals $corner] {
+        puts [format "cts: %s registers at %.3f ns" $lane $time]
+    }
+}
