@@ -1,0 +1,382 @@
+####
+Runs
+####
+
+Stevia-JTE is built in two levels, the lane partition ``jte_lane`` and the
+top ``jte_top``, by one staged flow from synthesis through floorplan, scan,
+power grid, placement, clock tree, global and detailed routing to a filled
+GDS. The table lists every run that reached a stage, lane first and each
+level in the order of its runs. The scratch runs ran in their own build
+folders, and the numbered runs in the shared build.
+
+Slack is core_clk setup at the slow corner (1.08 V, 125 C) at the stage the
+run reached. Before the final stage it rests on estimated wire parasitics,
+with ideal clocks at placement. At the final stage and in sign-off the
+parasitics are extracted, with capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast corner. Worst hold is the worst over every clock at the
+slow and fast corners, with the corner in parentheses. DRC is the router's
+marker count after detailed routing, or the marker count of the sign-off
+deck. Utilization counts cells and macros over the core, for the top over its
+core outside the lanes. An empty cell means that the run did not record the
+figure. Top figures rest on the lane's abstract views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 8 8 11 8 8 11 10
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area or utilization
+     - Record
+   * - jte_lane
+     - First synthesis, BANDS = 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,357 cells
+     - Lane size at first synthesis
+   * - jte_lane
+     - Synthesis, BANDS = 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,025 cells
+     - Lane size at first synthesis
+   * - jte_lane
+     - ABC ``map -B 0.9``
+     - global placement and repair_design
+     - -5.85
+     - -1,114
+     -
+     -
+     -
+     - 26,204 cells, about 389,000 um2
+     - ABC mapping script
+   * - jte_lane
+     - ABC default, ``-D 7272``
+     - global placement and repair_design
+     - -6.66
+     - -2,015
+     -
+     -
+     -
+     - 21,636 cells, about 370,000 um2
+     - ABC mapping script
+   * - jte_lane
+     - ABC ``amap``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,890 cells
+     - ABC mapping script
+   * - jte_lane
+     - Synthesis, BANDS = 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,257 cells
+     - Lane size at first synthesis
+   * - jte_lane
+     - First placement
+     - detailed placement
+     - +0.559
+     - 0
+     - -0.579 (slow, ideal clocks)
+     -
+     -
+     - 52.6%
+     - First placement of both levels
+   * - jte_lane
+     - Metal5 core straps, trials
+     - scan, stopped in the power grid (PDN-0179)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Metal5 straps in the lane grid
+   * - jte_lane
+     - Scratch run lane
+     - global route
+     - +0.311 at the tree
+     -
+     - +0.064 (fast) at the tree
+     - 2,192
+     -
+     - 54.8% at the tree
+     - Lane congestion over the stimulus tables
+   * - jte_lane
+     - Scratch run lane2
+     - global route
+     -
+     -
+     -
+     - 1,124
+     -
+     -
+     - Lane congestion over the stimulus tables
+   * - jte_lane
+     - Scratch run lane3
+     - global route
+     - +0.056
+     -
+     - +0.061 (fast)
+     - 0
+     -
+     - 52.6% at placement
+     - Lane congestion over the stimulus tables
+   * - jte_lane
+     - Run 1
+     - global route, stopped at detailed routing (DRT-0509)
+     - +0.056
+     - 0
+     - +0.061 (fast)
+     - 0
+     -
+     - 54.6%
+     - Extracted RC against the placement estimate
+   * - jte_lane
+     - Run 2
+     - detailed route, stopped in the final stage
+     - +0.055
+     - 0
+     - +0.061 (fast)
+     -
+     - 0 markers
+     -
+     - Extracted RC against the placement estimate
+   * - jte_lane
+     - Run 3
+     - final, GDS
+     - -3.558
+     - -919.045
+     - +0.032 (fast)
+     -
+     -
+     - 93.9% with fill
+     - Extracted RC against the placement estimate
+   * - jte_lane
+     - Sign-off of runs 1 to 3
+     - sign-off, FAIL
+     - -3.450
+     -
+     - +0.044
+     -
+     - 3
+     - 436,280 um2 of cells
+     - Lane sign-off of run 11
+   * - jte_lane
+     - Run 4
+     - global route, stopped in detailed routing
+     - -0.073
+     - -0.341
+     - +0.064 (fast)
+     - 0
+     -
+     - 55.1%
+     - Lane run 11
+   * - jte_lane
+     - Run 5
+     - clock tree, stopped in global route (GRT-0229)
+     - +0.083
+     - 0
+     - +0.063 (fast)
+     -
+     -
+     -
+     - Lane run 11
+   * - jte_lane
+     - Run 6
+     - clock tree, database deleted after a script error
+     - +0.083
+     - 0
+     - +0.063 (fast)
+     -
+     -
+     - 54.9%
+     - Lane run 11
+   * - jte_lane
+     - Run 7
+     - global route, detailed routing refused
+     - -0.597
+     - -3.174
+     - -0.098 (fast)
+     - 0
+     -
+     -
+     - Lane run 11
+   * - jte_lane
+     - Run 8
+     - final, GDS
+     - -1.192
+     - -90.763
+     - +0.007 (fast)
+     - 0
+     - 0 markers
+     - 55.1%, 93.9% with fill
+     - Extracted RC against the placement estimate
+   * - jte_lane
+     - Run 9
+     - global route, detailed routing refused
+     - -0.547
+     - -4.114
+     - -0.075 (fast)
+     - 0
+     -
+     - 53.8% at placement
+     - Lane run 11
+   * - jte_lane
+     - Run 10
+     - stopped in global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - Lane run 11
+   * - jte_lane
+     - Run 11
+     - final, GDS
+     - +0.167
+     - 0
+     - -0.019 (fast)
+     - 0
+     - 0 markers, 1 antenna
+     - 56.5%
+     - Lane run 11
+   * - jte_lane
+     - Sign-off of run 11
+     - sign-off, FAIL
+     - +0.258
+     -
+     - -0.420 (shift, slow)
+     -
+     - 0
+     - 56.5%
+     - Lane sign-off of run 11
+   * - jte_top
+     - First synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,343 cells
+     - Lane size at first synthesis
+   * - jte_top
+     - Synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,630 cells
+     - Lane size at first synthesis
+   * - jte_top
+     - First placement
+     - detailed placement
+     - +0.720
+     - 0
+     - -0.235 (slow, ideal clocks)
+     -
+     -
+     - 54.4%
+     - First placement of both levels
+   * - jte_top
+     - Run 1
+     - clock tree, stopped in global route
+     - -0.157
+     - -0.751
+     - +0.059 (fast)
+     - 36,867 in a separate route
+     -
+     - 58.0% at placement
+     - Top strip height
+   * - jte_top
+     - Strip 294.84 um
+     - global route, 5 iterations
+     -
+     -
+     -
+     - 32,445
+     -
+     -
+     - Top strip height
+   * - jte_top
+     - Strip 366.66 um
+     - global route, 5 iterations
+     -
+     -
+     -
+     - 626
+     -
+     -
+     - Top strip height
+   * - jte_top
+     - Strip 438.48 um
+     - global route, 5 iterations
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Top strip height
+   * - jte_top
+     - Strip 589.68 um
+     - global route, 5 iterations
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Top strip height
+   * - jte_top
+     - Run 2
+     - final, GDS
+     - +0.629
+     - 0
+     - -0.032 (slow)
+     - 0
+     - 0 markers
+     - 39.8%
+     - Top strip height
+
+
+About the runs
+==============
+
+Runs 2 and 3 of the lane continued the database of run 1 after fixes to the
+routing and final scripts. The sign-off of runs 1 to 3 ran on a copy of that
+layout. Run 10 of the lane and run 1 of the top were stopped by hand. The
+top's strip heights were tried on the placed top in a scratch copy of the
+flow, with global routing only. Top run 1's overflow comes from a separate
+global route of its clock-tree database, since its own global route did not
+finish.
+
+The records named in the last column give the tool's lines, the cause and
+the fix for each run that decided something. No run of either level has
+passed sign-off yet, and the top has no sign-off run.
