@@ -1,0 +1,36 @@
+######################################
+Own checks seen to fail on a bad input
+######################################
+
+Each check that the project writes was run once on an input damaged on
+purpose, and failed. The damage is selected by a make variable, so the same
+run can be repeated. The lines below are the checks' own output.
+
+========================= ===================================================== ====================================================================
+Check                     Damaged input                                         Output
+========================= ===================================================== ====================================================================
+check-floorplan           ``DAMAGE=macro``, elastic SRAM rotated R180           5 FAIL lines (orientation, pins face north, flush, halo, partial)
+check-floorplan           ``DAMAGE=halo``, every blockage removed               6 FAIL lines (halo and partial blockage of each SRAM)
+check-floorplan           ``DAMAGE=pin``, lane_clk moved to the north edge      ``FAIL pin sides {lane_clk (north)}``
+check-gray                ``DAMAGE=gray``, bit 4 of the write pointer through   ``wptr 9 0.346 2.294 1.949 1.000 FAIL``
+                          16 buffers 300 um away
+check-clocks              ``DAMAGE=clock``, 12 buffers on one lane clock pin    ``lane_clk2 u_lane2 127 0.792 1.927 2.7 1.4 1.036 0.5 FAIL``
+check-clocks              placed views, no tree                                 ``FAIL no clock tree: u_lane0/core_clk drives 2470 pins directly``
+flat-timing               ``VIEWS_DIR`` pointing at an empty folder             ``FAIL missing input build/checks/none/jte_lane/jte_lane.v``
+check-utilization         ``DAMAGE=cells``, 3,000 large buffers added           ``jte_top 67.2% of 1061454 um2, limit 56% FAIL``
+check-xcheck              ``DAMAGE=x``, a lane valid forced unknown             the unknown is reported at ``u_lane2.map_valid`` and ``map2_valid``
+check-scan                ``DAMAGE=scan``, D and SCD swapped on one flop        ``chain 1: length 1639, pattern out after -1 shifts, 0 wrong bits,
+                                                                                1703 unknown FAIL``
+ci-cases                  one Cn in tests/cases/cn_expected.hex changed         ``diff`` reports the line and make exits 2
+Gray assertions           the write pointer launched in binary                  ``Assertion failed in jte_tb.dut.u_lane3.u_rx.wptr_gray_step``, 7 of
+                                                                                10 bench runs fail
+========================= ===================================================== ====================================================================
+
+The undamaged inputs passed each check at the time, except where the
+undamaged design itself failed: check-xcheck and check-scan found the scan
+faults described in the record of the scan-chain ends, and flat-timing failed
+on the placed views, before any clock tree existed.
+
+These runs were made on the placed databases and on the routed lane of the
+first routing runs. The checks have not been run on lane run 11 or top run 2
+as a set. That is open in signoff/pending.
