@@ -186,7 +186,7 @@ medium where it fails at a limit, in a rare sequence or in one corner.
      - bench run ``bonded_minus`` (stop detected, restart when the clock
        returns)
 
-The reviewers also checked the following and found them sound: the elastic
+The review also worked through the following and found them sound: the elastic
 buffer depth (about 75 of 256 words at 64 words of skew), the 11.95 ns lane
 period at +100 ppm, the SRAM read path (about 6.2 of 7.272 ns), the 1.9 mm
 read-advance path, the core insertion (about 3.8 ns), the grid alignment

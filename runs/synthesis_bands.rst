@@ -17,7 +17,8 @@ instances.
 Decision
 ========
 
-``BANDS`` is the only sizing parameter, and the requirements accept 1 to 3. Each band removed takes about 2,700 cells off the lane, so
+``BANDS`` is the only sizing parameter, and the specification allows 1 to 3.
+Each band removed takes about 2,700 cells off the lane, so
 ``BANDS = 1`` brings the lane nearest the plan and was adopted. The lane then
 measures band 0 only, and ``res_band`` is constant 0. The sign-off
 configurations list the new constant outputs, and the specification (Levels
