@@ -38,7 +38,7 @@ figures come from the sign-off runs of commit 0e443e0. Slow corner is 1.08 V and
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload, CI |
 | bonded deskew at 64 words, +-100 ppm | error-free | 0 alignment and bonded PRBS errors | bench runs bonded_plus, bonded_minus |
 | coverage, lines / branches | >= 90% | 99.0% / 98.6% | signoff coverage, top bench |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20 at the top; lane level 25 of 30 (open) | signoff mutants |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 26 of 30 / 17 of 20 | signoff mutants at each level |
 | cells (estimates): lane, top, block | 18,000, 10,500, 82,500 | 23,240, 15,585, 108,545 (synthesis) | first synthesis, BANDS = 1 |
 | SRAMs | 15 | 15 | |
 
