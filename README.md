@@ -48,7 +48,7 @@ Closed: the full RTL of both levels at BANDS = 1 (the plan's sizing rule gave th
 cells at two bands and 23,240 at one), the specification and interface documents, the crossing
 plan and the design review table, the self-checking testbench with its reference model (ten
 runs, 15 s of simulation), coverage and mutants at the top level, the flow from synthesis to
-GDS for both levels, and CI (`make ci`, about 12 minutes).
+GDS for both levels, and CI (`make ci`, about 15 minutes).
 
 Open, each listed with its figure in signoff/pending:
 
@@ -72,7 +72,7 @@ Open, each listed with its figure in signoff/pending:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 12 minutes on 4 threads) |
+| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 15 minutes on 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
