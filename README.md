@@ -47,13 +47,13 @@ figures come from the sign-off runs of commit 0e443e0. Slow corner is 1.08 V and
 Closed: the full RTL of both levels at BANDS = 1 (the plan's sizing rule gave the lane 26,357
 cells at two bands and 23,240 at one), the specification and interface documents, the crossing
 plan and the design review table, the self-checking testbench with its reference model (ten
-runs, 15 s of simulation), coverage and mutants at the top level, the flow from synthesis to
+runs, 15 s of simulation), coverage at the top and mutants at both levels, the flow from synthesis to
 GDS for both levels, and CI (`make ci`, about 15 minutes).
 
 Open, each listed with its figure in signoff/pending:
 
 - Sign-off does not pass at either level. The lane's whole run (run 11) passes structure,
-  equivalence, crossings, routing, antennas, grid, DRC and LVS, and fails on shift-mode hold and
+  equivalence, routing, antennas, grid, DRC and LVS, and fails on shift-mode hold and
   port skew, a few slew and capacitance pins, and the power and IR checks, which cannot read the
   parasitics of some output-port nets (cause not found). The top's whole run has not finished.
 - Shift mode puts one test clock on ports whose trees differ by 1.3 to 2.3 ns (the lane tree
