@@ -73,12 +73,41 @@ proc remove_unloaded_clock_buffers {block} {
 }
 remove_unloaded_clock_buffers $block
 
+# A buffer beside each SRAM clock pin
+# An early tap sits on a long upper branch of the tree, whose slew is over
+# the SRAM's own limit at its pin (0.512 ns against 0.476 at the slow corner
+# in lane run 11).
+set count 0
+foreach sram [insts_of RM_IHPSG13_*] {
+    foreach iterm [$sram getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list "[$sram getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_clock_$count -net_name sram_clock_$count
+        incr count
+    }
+}
+puts "cts: $count SRAM clock pins buffered"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/lane_clock_tap.tcl
+
+# Lane clock insertion
+# The lane clock tree is designed for 1.4 ns at the slow corner. The tree
+# builder gives about 0.93 ns, which in shift mode, with one test clock on
+# both clock ports, leaves the lane clock's port registers 1.27 ns before the
+# mean of the partition's port registers (at most 1.2 ns; lane run 11), so
+# the whole lane tree is delayed at its root.
+if {$design eq "jte_lane"} {
+    delay_clock_tree lane_clk 1.4 [lindex $corners 0]
+}
 
 # Tap each lane's core clock so that its registers meet the top's
 if {$design eq "jte_top"} {
-    source flow/lane_clock_tap.tcl
     tap_lane_clocks [lindex $corners 0]
     remove_unloaded_clock_buffers $block
     estimate_parasitics -placement
@@ -86,6 +115,18 @@ if {$design eq "jte_top"} {
     estimate_parasitics -placement
     pad_lane_clocks [lindex $corners 0]
     delay_top_registers [lindex $corners 0]
+
+    # Ring and lane clocks against the core tree
+    # In shift mode one test clock reaches every clock port, and port
+    # registers may sit at most 1.2 ns from their mean, which the core tree's
+    # 3.4 ns sets (top run 2: ring registers at 0.94 ns, 2.34 ns early). The
+    # ring tree is delayed at its root to just before the core registers.
+    # Each lane clock pin is delayed so that the lane's registers come 0.9 ns
+    # before the core registers, or at 2.5 ns, which keeps the lane clock
+    # insertion under its 2.7 ns limit.
+    set core_mean [top_register_mean core_clk [lindex $corners 0]]
+    delay_clock_tree ring_clk [expr {$core_mean - 0.3}] [lindex $corners 0]
+    pad_lane_clock_pins [expr {min($core_mean - 0.9, 2.5)}] [lindex $corners 0]
 }
 repair_clock_nets
 

@@ -98,11 +98,14 @@ for {set round 1} {$round <= 5} {incr round} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     puts [format "grt: round %d, worst setup %.3f ns, worst hold %.3f ns" $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-    if {$setup >= 0 && $hold >= 0} {
+    # The first round always repairs slew and capacitance on the routed
+    # wires, with a margin: lane run 11 met both in the flow and still had
+    # 12 slew and 5 capacitance misses in sign-off's extraction.
+    if {$round > 1 && $setup >= 0 && $hold >= 0} {
         break
     }
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
     repair_timing -hold -hold_margin 0.06
     detailed_placement

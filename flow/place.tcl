@@ -4,6 +4,11 @@ source flow/setup.tcl
 load_stage $build_dir/5_gplace.odb
 set report $build_dir/reports/6_place.rpt
 
+# A buffer at each port that switches, so that the partition's port timing
+# and load do not depend on the logic behind the pin. Clock ports and ports
+# under case analysis are left to the tree and to their constant.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

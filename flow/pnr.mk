@@ -84,13 +84,18 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.odb.hash
 # fast corner together, so that repair sees setup and hold at once.
 STAGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
-$(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
-        flow/lane_clock_tap.tcl flow/report_lane.tcl FORCE
+# Shift mode repairs its own hold in a second session on the same database.
+SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
+
+$(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) $(SHIFT_SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
+        flow/lane_clock_tap.tcl flow/report_lane.tcl flow/shift_hold.tcl FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.odb.hash
 	$(call openroad_run,flow/cts.tcl,7_cts,CORNERS="$(STAGE_CORNERS)")
 	@grep -E '^(slack setup|slack hold|arrival registers)' $(BUILD)/reports/7_cts.rpt
+	$(call openroad_run,flow/shift_hold.tcl,7_cts_shift,CORNERS="$(STAGE_CORNERS)" SDC=$(SHIFT_SDC))
+	@grep -E '^(after|slack hold)' $(BUILD)/reports/7_cts_shift.rpt
 
 # Global route, antennas and timing on the routed wires
 $(BUILD)/8_grt.odb.hash: $(BUILD)/7_cts.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/grt.tcl FORCE

@@ -70,11 +70,40 @@ proc order_by_location {flops} {
 
 # No chain may end on a synchronizer's first stage. Nor does one end on a
 # Gray bus launch flop, whose arrival spread the scan output load would
-# widen. Such a last flop changes place with the nearest one ahead of it
-# that is neither.
+# widen, or on a flop without a reset, whose scan output would be unknown
+# after reset in functional mode. Such a last flop changes place with the
+# nearest one ahead of it that is none of these.
 proc chain_end_allowed {flop} {
     set name [$flop getName]
-    return [expr {![string match *stage1* $name] && ![string match *_gray* $name]}]
+    return [expr {![string match *stage1* $name] && ![string match *_gray* $name] && [has_reset $flop]}]
+}
+
+# A flop has a reset unless its RESET_B pin is held high by a tie cell,
+# directly or through buffers
+proc has_reset {flop} {
+    set iterm [$flop findITerm RESET_B]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_tie* [$master getName]]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
 }
 
 proc keep_sync_off_end {flops} {
