@@ -75,13 +75,18 @@ ci-top:
 	$(MAKE) synth LEVEL=jte_top
 	signoff run signoff/jte_top.toml --early build/jte_top/1_synth.v -j $(THREADS) --out $(CI_OUT)/top_early
 
-# Sign-off of both levels from a clean build
-# The lane runs first because the top reads its views.
+# Sign-off of both levels from a clean build, then the project's own checks
+# The lane runs first because the top reads its views and its sign-off
+# result. A failing verdict does not stop the later levels and checks, but
+# the target fails.
 signoff:
-	$(MAKE) final LEVEL=jte_lane
-	signoff run signoff/jte_lane.toml -j $(THREADS) --out build/signoff/jte_lane
-	$(MAKE) final LEVEL=jte_top
-	signoff run signoff/jte_top.toml -j $(THREADS) --out build/signoff/jte_top
+	@status=0; \
+	$(MAKE) final LEVEL=jte_lane || exit 1; \
+	signoff run signoff/jte_lane.toml -j $(THREADS) --out build/signoff/jte_lane || status=1; \
+	$(MAKE) final LEVEL=jte_top || exit 1; \
+	signoff run signoff/jte_top.toml -j $(THREADS) --out build/signoff/jte_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean-level:
 	rm -rf $(BUILD)

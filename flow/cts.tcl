@@ -97,13 +97,18 @@ estimate_parasitics -placement
 source flow/lane_clock_tap.tcl
 
 # Lane clock insertion
-# The lane clock tree is designed for 1.4 ns at the slow corner. The tree
-# builder gives about 0.93 ns, which in shift mode, with one test clock on
-# both clock ports, leaves the lane clock's port registers 1.27 ns before the
-# mean of the partition's port registers (at most 1.2 ns; lane run 11), so
-# the whole lane tree is delayed at its root.
+# In shift mode one test clock reaches every clock port, and sign-off holds
+# each port register within 1.2 ns of the mean register arrival, which the
+# core registers set: about 2.3 ns in the lane and 3.4 ns at the top, where
+# each lane's core registers are reached through the top's tree. The tree
+# builder gives the lane clock about 0.93 ns (lane run 11: its port registers
+# 1.27 ns early in the lane's own shift mode). The whole lane tree is
+# therefore delayed at its root to 2.3 ns, which with the top's wire to the
+# pin keeps the block's lane clock insertion under its 2.7 ns limit, but
+# above the plan's 1.4 ns design value. The SerDes inputs, timed from the
+# lane clock pin, get the hold delay that this asks for from hold repair.
 if {$design eq "jte_lane"} {
-    delay_clock_tree lane_clk 1.4 [lindex $corners 0]
+    delay_clock_tree lane_clk 2.3 [lindex $corners 0]
 }
 
 # Tap each lane's core clock so that its registers meet the top's
@@ -116,19 +121,50 @@ if {$design eq "jte_top"} {
     pad_lane_clocks [lindex $corners 0]
     delay_top_registers [lindex $corners 0]
 
-    # Ring and lane clocks against the core tree
-    # In shift mode one test clock reaches every clock port, and port
-    # registers may sit at most 1.2 ns from their mean, which the core tree's
-    # 3.4 ns sets (top run 2: ring registers at 0.94 ns, 2.34 ns early). The
-    # ring tree is delayed at its root to just before the core registers.
-    # Each lane clock pin is delayed so that the lane's registers come 0.9 ns
-    # before the core registers, or at 2.5 ns, which keeps the lane clock
-    # insertion under its 2.7 ns limit.
+    # Ring clock against the core tree
+    # For the same shift-mode rule the ring tree, 0.94 ns by the tree builder
+    # (top run 2: ring registers 2.34 ns before the mean), is delayed at its
+    # root to just before the core registers. The ring's own port budgets
+    # count from its registers' mean, so they move with it.
     set core_mean [top_register_mean core_clk [lindex $corners 0]]
     delay_clock_tree ring_clk [expr {$core_mean - 0.3}] [lindex $corners 0]
-    pad_lane_clock_pins [expr {min($core_mean - 0.9, 2.5)}] [lindex $corners 0]
 }
 repair_clock_nets
+
+# A buffer beside each register that the tree builder hung on a branch net
+# Such a flop sits at the end of a long branch wire beside the leaf buffers,
+# and its clock pin's slew broke sign-off's 150 ps limit at the typical
+# corner (292 ps at u_stim.u_nco.wander_index[0] in lane run 12, on a branch
+# driving five leaf buffers).
+set count 0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set on_branch 0
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![string match clkload* [$load getName]]
+                && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            set on_branch 1
+            break
+        }
+    }
+    if {$on_branch} {
+        lassign [$clock_pin getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/CLK"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name branch_clock_$count -net_name branch_clock_$count
+        incr count
+    }
+}
+puts "cts: $count registers on branch nets buffered"
+estimate_parasitics -placement
 
 # Legalize the clock buffers
 detailed_placement

@@ -49,7 +49,13 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$violations == 0} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    # A diode did not cure one lane net in three rounds (ratio 262 on
+    # Metal2), so later rounds break the wire with a jumper instead.
+    if {$round == 1} {
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    } else {
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -jumper_only
+    }
     detailed_placement
     global_connect
     detailed_route -output_drc $build_dir/reports/9_drt_drc.rpt -droute_end_iter 64 -verbose 1

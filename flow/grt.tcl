@@ -81,19 +81,31 @@ foreach layer $layers {
 }
 puts "grt: routing on $layers"
 
+# Clock nets on Metal4 and Metal5
+# The tree was built and repaired on Metal4 and Metal5 wire parasitics. With
+# clock nets free to use Metal2 and Metal3, one placed lane routed with 124
+# overflow, and five repair rounds left -0.75 ns setup on a path captured
+# 0.27 ns early on a gated branch. With clock nets on Metal4 and Metal5 the
+# same placement routed with no overflow and five rounds left -0.23 ns.
+if {$design eq "jte_lane"} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+} else {
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+}
+
 # Route and repair timing on the routed wires
 # Repair cells are routed incrementally. When the incremental router stops,
 # as it did once on a lane with a wrapped edge count ("GRT-0229 Vertical
 # edge usage exceeds the maximum allowed ... usage=65535"), the whole design
 # is routed again, which moves other nets too (a lane went from +0.05 ns
-# to -0.6 ns that way), so repair continues for up to five rounds.
+# to -0.6 ns that way), so repair continues for up to eight rounds.
 file delete $build_dir/reports/8_grt_congestion.rpt $build_dir/reports/8_grt_congestion_final.rpt
 global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $build_dir/reports/8_grt_congestion.rpt
 if {[file exists $build_dir/reports/8_grt_congestion.rpt]} {
     file copy $build_dir/reports/8_grt_congestion.rpt $build_dir/reports/8_grt_congestion_final.rpt
 }
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -global_routing
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]

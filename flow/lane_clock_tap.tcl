@@ -13,6 +13,8 @@ proc top_register_mean {clock corner} {
 
 # Clock arrival at a driver's output pin, midway between early and late
 proc pin_arrival {pin_name clock corner} {
+    # Bring arrivals up to date after the latest edit
+    sta::worst_slack_cmd max
     set pin [get_pins $pin_name]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
@@ -134,32 +136,5 @@ proc delay_clock_tree {clock target corner} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [[$bterm getNet] getName] -location $location \
             -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count
         estimate_parasitics -placement
-    }
-}
-
-# Delay each lane's lane clock pin by buffers until the lane's registers,
-# at the pin's arrival plus the lane's own insertion, reach the target
-proc pad_lane_clock_pins {target corner} {
-    set count 0
-    foreach lane [insts_of jte_lane] {
-        set lane_name [$lane getName]
-        if {![regexp {u_lane(\d+)$} $lane_name -> index]} {
-            error "lane instance $lane_name has no index"
-        }
-        set clock_pin [$lane findITerm lane_clk]
-        for {set round 0} {$round < 30} {incr round} {
-            set arrival [pin_arrival $lane_name/lane_clk lane_clk$index $corner]
-            set registers [expr {$arrival + [lane_register_mean lane_clk $corner]}]
-            puts [format "cts: %s lane clock registers at %.3f ns, wanted at %.3f ns" $lane_name $registers $target]
-            if {$registers >= $target - 0.06} {
-                break
-            }
-            lassign [$clock_pin getAvgXY] found x y
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $lane_name/lane_clk] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name lane_clk_delay_$count -net_name lane_clk_delay_$count
-            incr count
-            estimate_parasitics -placement
-        }
     }
 }

@@ -22,7 +22,7 @@ define openroad_run
     || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan scan pdn gplace place picture abstract check-place check-floorplan cts grt route final
+.PHONY: floorplan scan pdn gplace place picture abstract check-place check-floorplan cts grt route eco final
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -32,6 +32,7 @@ place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_drt.odb
+eco: $(BUILD)/9_eco.odb
 
 # The top needs the lane's views, and its GDS needs the lane's GDS
 ifeq ($(LEVEL),jte_top)
@@ -118,8 +119,19 @@ $(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
 	$(call openroad_run,flow/drt.tcl,9_drt,CORNERS="$(STAGE_CORNERS)")
 	@grep -E '^(router markers|antenna|slack setup|slack hold)' $(BUILD)/reports/9_drt.rpt
 
+# Repair of the last timing misses on the extracted detailed route
+$(BUILD)/9_eco.odb.hash: $(BUILD)/9_drt.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/extract.tcl \
+        flow/eco_extract.tcl flow/eco.tcl FORCE
+	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
+	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract,CORNERS="$(STAGE_CORNERS)")
+	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)")
+	@cat $(BUILD)/reports/9_eco.rpt
+
 # Fill, final database and GDS
-$(BUILD)/final.odb.hash: $(BUILD)/9_drt.odb flow/setup.tcl flow/report_stage.tcl flow/report_lane.tcl flow/finish.tcl FORCE
+$(BUILD)/final.odb.hash: $(BUILD)/9_eco.odb flow/setup.tcl flow/report_stage.tcl flow/report_lane.tcl flow/extract.tcl \
+        flow/finish.tcl FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/final.odb: $(BUILD)/final.odb.hash

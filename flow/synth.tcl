@@ -75,6 +75,36 @@ yosys splitnets
 yosys insbuf -buf sg13g2_buf_1 A X
 yosys opt_clean -purge
 
+# Flops named like the port bit that they drive
+# Such a flop shares its name with the port's net, and sign-off's parasitics
+# reader then took the net's inner nodes for pins of the flop ("pin
+# reg_rdata[18]:10 not found"): 152 to 167 output nets of a lane and 74 of
+# the top went without parasitics, which stopped the power and IR checks.
+# These flops get the suffix _reg.
+proc selection_names {selection} {
+    set listing $::out/reports/selection.txt
+    yosys select -write $listing {*}$selection
+    set file [open $listing]
+    set names [split [read -nonewline $file] \n]
+    close $file
+    file delete $listing
+    return $names
+}
+set port_names [selection_names o:*]
+set renamed 0
+yosys cd $level
+foreach cell [selection_names {t:sg13g2_df* t:sg13g2_sdf*}] {
+    # Output ports stay whole buses, so a flop reg_rdata[18] matches the port reg_rdata.
+    regsub {\[[0-9]+\]$} $cell {} base
+    if {$cell in $port_names || $base in $port_names} {
+        set name [lindex [split $cell /] end]
+        yosys rename "\\$name" "\\${name}_reg"
+        incr renamed
+    }
+}
+yosys cd
+puts "synth: $renamed flops named like their output port renamed"
+
 # Check the netlist
 yosys tee -o $out/reports/synth_check.txt check -assert -mapped
 

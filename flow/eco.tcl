@@ -1,0 +1,131 @@
+# Timing repair on the routed database
+
+# The detailed route is timed with the parasitics extracted from it in the
+# previous session. Any setup or hold miss is repaired there: the resizer
+# works on the extracted parasitics and estimates the nets that it changes
+# from their global routes. Cells that repair did not add or resize stay
+# where they are, the nets whose pins changed or moved lose their wires, and
+# the router connects them again.
+source flow/setup.tcl
+source flow/report_stage.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/9_drt.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report $build_dir/reports/9_eco.rpt
+file delete $report
+
+foreach corner_name {slow_1p08V_125C fast_1p32V_m40C} {
+    read_spef -corner $corner_name $build_dir/9_drt_$corner_name.spef
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+report_line $report [format "eco: extracted worst setup %.3f ns, worst hold %.3f ns, %d slew and %d capacitance misses" \
+    $setup $hold $slew_misses $cap_misses]
+
+# Each instance's master and place, and each net's pins
+proc layout_state {block} {
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $insts $nets]
+}
+
+# Sign-off's extraction has found a few slew and capacitance misses that the
+# flow's estimates did not show, so those are repaired here too.
+if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
+    lassign [layout_state $block] insts_before nets_before
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03
+
+    # Only new and resized cells move in legalization
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Nets whose pins changed, or whose cells moved or changed, are routed again
+    lassign [layout_state $block] insts_after nets_after
+    set changed_insts {}
+    dict for {name state} $insts_after {
+        if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+            dict set changed_insts $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+        if {!$dirty} {
+            foreach pin [dict get $nets_after $name] {
+                if {[dict exists $changed_insts [lindex [split $pin /] 0]]} {
+                    set dirty 1
+                    break
+                }
+            }
+        }
+        if {$dirty && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    report_line $report "eco: [dict size $changed_insts] cells added, resized or moved; $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Antennas on the new wires
+    for {set round 1} {$round <= 3} {incr round} {
+        check_antennas -report_file $build_dir/reports/9_eco_antenna.rpt
+        set violations [ant::antenna_violation_count]
+        puts "eco: antenna round $round, $violations violations"
+        if {$violations == 0} {
+            break
+        }
+        # A diode did not cure one lane net in three rounds (ratio 262 on
+        # Metal2), so later rounds break the wire with a jumper instead.
+        if {$round == 1} {
+            repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        } else {
+            repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -jumper_only
+        }
+        detailed_placement
+        global_connect
+        detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    set markers 0
+    if {[file exists $build_dir/reports/9_eco_drc.rpt]} {
+        set drc [open $build_dir/reports/9_eco_drc.rpt]
+        set markers [regexp -all -line {^violation type} [read $drc]]
+        close $drc
+    }
+    report_line $report "router markers $markers"
+    report_line $report "antenna violations [ant::antenna_violation_count]"
+} else {
+    report_line $report "eco: nothing to repair"
+}
+
+save_stage 9_eco
