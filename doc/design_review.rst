@@ -107,7 +107,11 @@ medium where it fails at a limit, in a rare sequence or in one corner.
      - high
      - The lane tree is designed for 1.4 ns at the slow corner, about 0.7 ns of
        input path is placed beside the pins, and hold is judged at both
-       corners.
+       corners. Changed in layout: shift mode's port-register rule, with the
+       core registers at 3.4 ns at the top, needs the lane registers later, so
+       the lane tree is delayed to 2.3 ns (under the 2.7 ns limit) and hold
+       repair gives the SerDes inputs about 1.8 ns of input path (see the
+       specification, Lane clocks). The 1.4 ns design value stands open.
      - sign-off timing at both corners and both levels, ``make check-clocks``
        (lane tree insertion) and ``make flat-timing`` (hold at both corners)
    * - B2

@@ -1216,6 +1216,19 @@ The check is worst at the slow corner, where L is largest. At the limit of
 0.65 ns, which delay cells beside the pins provide. Hold is checked at both
 corners.
 
+The layout departs from the 1.4 ns design target. In shift mode one test
+clock reaches every clock port, and sign-off holds every port register within
+1.2 ns (3% of the 40 ns test period) of the mean register arrival, which the
+core registers set: about 2.2 ns inside a lane and 3.4 ns at the top, where
+each lane's core registers are reached through the top's tree. A lane tree of
+about 0.93 ns, as the tree builder first gave it, left the lane clock's port
+registers 1.27 ns before that mean in the lane's own sign-off. The lane tree
+is therefore delayed at its root to 2.3 ns inside the partition, about
+2.45 ns from the top's pin, under the 2.7 ns limit. The SerDes inputs then
+need about 1.8 ns of minimum input path, which hold repair provides with
+delay cells beside the pins, and the flat insertion check reports the lane
+clocks against the 1.4 ns design value as missed.
+
 
 Timing budgets
 ==============

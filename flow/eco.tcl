@@ -18,6 +18,12 @@ file delete $report
 foreach corner_name {slow_1p08V_125C fast_1p32V_m40C} {
     read_spef -corner $corner_name $build_dir/9_drt_$corner_name.spef
 }
+# Read the constraints again: the port budgets count from the mean register
+# arrival, which the SDC finds when it is read. Read before the parasitics, it
+# named a register 0.26 ns later than the extracted mean, and the flow passed
+# output paths of lane run 14 that sign-off failed by 0.160 ns.
+read_timing_constraints
+set_propagated_clock [all_clocks]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_misses [sta::max_slew_violation_count]

@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 load_stage $build_dir/9_drt.odb
 set_propagated_clock [all_clocks]
 extract_corners $build_dir/9_drt
+# Read the constraints again: the port budgets count from the mean register
+# arrival, which the SDC finds when it is read. Read before the parasitics, it
+# named a register 0.26 ns later than the extracted mean, and the flow passed
+# output paths of lane run 14 that sign-off failed by 0.160 ns.
+read_timing_constraints
+set_propagated_clock [all_clocks]
 set report $build_dir/reports/9_drt_extracted.rpt
 file delete $report
 report_slack $report

@@ -21,6 +21,12 @@ write_verilog $build_dir/final.v
 
 # Extract as sign-off does
 extract_corners $build_dir/final
+# Read the constraints again: the port budgets count from the mean register
+# arrival, which the SDC finds when it is read. Read before the parasitics, it
+# named a register 0.26 ns later than the extracted mean, and the flow passed
+# output paths of lane run 14 that sign-off failed by 0.160 ns.
+read_timing_constraints
+set_propagated_clock [all_clocks]
 
 report_stage $build_dir/reports/final.rpt
 if {$design eq "jte_top"} {

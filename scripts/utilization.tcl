@@ -43,19 +43,42 @@ if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
     puts "damage: 3000 sg13g2_buf_16 added"
 }
 
-# Count over the core, for the top outside the row of partitions
-# Fill and decap cells (class CORE SPACER) fill the rows after routing and
-# are taken out again.
+# Count over the core, for the top outside the row of partitions. The
+# count leaves out fill cells (class CORE SPACER), which fill the rows after
+# routing.
 source flow/utilization.tcl
 lassign [core_utilization] utilization area
-set spacers 0.0
+
+# Standard-cell and macro areas, and the outline that the limit would give
+# with the same core width (the top's lane row kept as it is)
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-        set spacers [expr {$spacers + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set type [$master getType]
+    if {$type eq "CORE_SPACER" || [$master getName] eq "jte_lane"} {
+        continue
+    }
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match BLOCK* $type]} {
+        set macro_area [expr {$macro_area + $size}]
+    } else {
+        set cell_area [expr {$cell_area + $size}]
     }
 }
-set utilization [expr {$utilization - 100.0 * $spacers / $area}]
+set core [ord::get_db_core]
+set die [$block getDieArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set margin_x [expr {[ord::dbu_to_microns [$die dx]] - $core_width}]
+set margin_y [expr {[ord::dbu_to_microns [$die dy]] - $core_height}]
+set wanted [expr {($cell_area + $macro_area) / ($limit / 100.0)}]
+set wanted_height [expr {$core_height - $area / $core_width + $wanted / $core_width}]
+puts [format "%-9s standard cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
+    $design $cell_area $macro_area [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $core_width $core_height]
+puts [format "%-9s at %.0f%% the core would be %.2f x %.2f um, the die %.2f x %.2f um" \
+    $design $limit $core_width $wanted_height [expr {$core_width + $margin_x}] [expr {$wanted_height + $margin_y}]]
+
 set verdict ok
 if {$utilization > $limit} {
     set verdict FAIL

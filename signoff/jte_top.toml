@@ -1,5 +1,7 @@
 # Stevia-JTE top level
 include = "signoff/jte_top.limits.toml"
+# The top reads four lanes flat, and its decks take several times a lane's time.
+patience = 3
 design = "designs/jte_top.json"
 
 [files]
