@@ -6,17 +6,26 @@
 # from their global routes. Cells that repair did not add or resize stay
 # where they are, the nets whose pins changed or moved lose their wires, and
 # the router connects them again.
+#
+# The stage runs two rounds: the first on 9_drt.odb, the second on the
+# first's result (ECO_INPUT), each after an extraction of its own. On top
+# run 4 a single round passed the extracted detailed route (+0.440 ns setup)
+# and repaired its hold, and the extraction after it found -0.528 ns on a
+# path whose new wire buffer the repair had timed on estimated parasitics.
 source flow/setup.tcl
 source flow/report_stage.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/9_drt.odb
+set input $::env(ECO_INPUT)
+load_stage $build_dir/$input.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report $build_dir/reports/9_eco.rpt
-file delete $report
+if {$input eq "9_drt"} {
+    file delete $report
+}
 
 foreach corner_name {slow_1p08V_125C fast_1p32V_m40C} {
-    read_spef -corner $corner_name $build_dir/9_drt_$corner_name.spef
+    read_spef -corner $corner_name $build_dir/${input}_$corner_name.spef
 }
 # Read the constraints again: the port budgets count from the mean register
 # arrival, which the SDC finds when it is read. Read before the parasitics, it
@@ -28,7 +37,7 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-report_line $report [format "eco: extracted worst setup %.3f ns, worst hold %.3f ns, %d slew and %d capacitance misses" \
+report_line $report [format "eco: $input extracted worst setup %.3f ns, worst hold %.3f ns, %d slew and %d capacitance misses" \
     $setup $hold $slew_misses $cap_misses]
 
 # Each instance's master and place, and each net's pins
@@ -49,11 +58,14 @@ proc layout_state {block} {
 }
 
 # Sign-off's extraction has found a few slew and capacitance misses that the
-# flow's estimates did not show, so those are repaired here too.
+# flow's estimates did not show, so those are repaired here too, without a
+# margin: with one, repair also buffered long wires that met their limits.
 if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
     lassign [layout_state $block] insts_before nets_before
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
+    if {$slew_misses > 0 || $cap_misses > 0} {
+        repair_design
+    }
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.03
 

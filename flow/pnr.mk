@@ -34,7 +34,9 @@ grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_drt.odb
 eco: $(BUILD)/9_eco.odb
 
-# The top needs the lane's views, and its GDS needs the lane's GDS
+# The top needs the lane's views, and its GDS needs the lane's GDS. Every
+# top stage from the floorplan on reads the views, so each one's stamp
+# holds them.
 ifeq ($(LEVEL),jte_top)
 TOP_INPUTS := $(LANE_DIR)/jte_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/jte_lane_$(corner).lib)
 $(TOP_INPUTS): FORCE
@@ -67,14 +69,14 @@ $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.odb.hash
 	$(call openroad_run,flow/pdn.tcl,4_pdn)
 
 # Global placement
-$(BUILD)/5_gplace.odb.hash: $(BUILD)/4_pdn.odb $(SDC) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl FORCE
+$(BUILD)/5_gplace.odb.hash: $(BUILD)/4_pdn.odb $(SDC) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL))
 
 $(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.odb.hash
 	$(call openroad_run,flow/global_place.tcl,5_gplace)
 
 # Detailed placement and placed timing
-$(BUILD)/6_place.odb.hash: $(BUILD)/5_gplace.odb $(SDC) flow/setup.tcl flow/place.tcl FORCE
+$(BUILD)/6_place.odb.hash: $(BUILD)/5_gplace.odb $(SDC) flow/setup.tcl flow/place.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL))
 
 $(BUILD)/6_place.odb: $(BUILD)/6_place.odb.hash
@@ -89,7 +91,7 @@ STAGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 
 $(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) $(SHIFT_SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
-        flow/lane_clock_tap.tcl flow/report_lane.tcl flow/shift_hold.tcl FORCE
+        flow/lane_clock_tap.tcl flow/report_lane.tcl flow/shift_hold.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.odb.hash
@@ -99,7 +101,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.odb.hash
 	@grep -E '^(after|slack hold)' $(BUILD)/reports/7_cts_shift.rpt
 
 # Global route, antennas and timing on the routed wires
-$(BUILD)/8_grt.odb.hash: $(BUILD)/7_cts.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/grt.tcl FORCE
+$(BUILD)/8_grt.odb.hash: $(BUILD)/7_cts.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/grt.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/8_grt.odb: $(BUILD)/8_grt.odb.hash
@@ -112,7 +114,7 @@ $(BUILD)/8_grt.odb: $(BUILD)/8_grt.odb.hash
 
 # Detailed route, only from a global route without overflow and with
 # timing within 5% of each period
-$(BUILD)/9_drt.odb.hash: $(BUILD)/8_grt.odb flow/setup.tcl flow/report_stage.tcl flow/drt.tcl FORCE
+$(BUILD)/9_drt.odb.hash: $(BUILD)/8_grt.odb flow/setup.tcl flow/report_stage.tcl flow/drt.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
@@ -121,17 +123,19 @@ $(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
 
 # Repair of the last timing misses on the extracted detailed route
 $(BUILD)/9_eco.odb.hash: $(BUILD)/9_drt.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/extract.tcl \
-        flow/eco_extract.tcl flow/eco.tcl FORCE
+        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
-	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract,CORNERS="$(STAGE_CORNERS)")
-	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)")
+	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_drt)
+	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_drt)
+	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
+	$(call openroad_run,flow/eco.tcl,9_eco_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
 	@cat $(BUILD)/reports/9_eco.rpt
 
 # Fill, final database and GDS
 $(BUILD)/final.odb.hash: $(BUILD)/9_eco.odb flow/setup.tcl flow/report_stage.tcl flow/report_lane.tcl flow/extract.tcl \
-        flow/finish.tcl FORCE
+        flow/finish.tcl $(TOP_INPUTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/final.odb: $(BUILD)/final.odb.hash

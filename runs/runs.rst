@@ -274,6 +274,96 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      - 56.5%
      - Lane sign-off of run 11
+   * - jte_lane
+     - Run 12, clock nets on any layer
+     - global route, detailed routing refused
+     - -0.741
+     - -1.570
+     - +0.062 (fast)
+     - 124 at the first route
+     -
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Scratch route of run 12's tree, clock nets on Metal4 and Metal5
+     - global route, 5 rounds
+     - -0.227
+     - -0.362
+     - +0.064 (fast)
+     - 0
+     -
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Run 12
+     - final, GDS
+     - -0.216
+     - -0.605
+     - -0.044 (slow)
+     - 0
+     - 0 markers, 1 antenna
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Sign-off of a copy of run 12
+     - sign-off, FAIL
+     - -0.443 (output)
+     -
+     - -0.031 (slow)
+     -
+     - 0
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Scratch ECO on run 12
+     - ECO, extracted
+     - +0.075
+     - 0
+     - +0.013 (fast)
+     -
+     - 0 markers
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Run 13
+     - detailed route, stopped
+     - +0.046
+     - 0
+     - -0.052 (slow)
+     - 0
+     - 0 markers, 1 antenna
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Run 14
+     - final, GDS
+     - +0.082
+     - 0
+     - +0.036 (slow)
+     - 0
+     - 0 markers, 0 antenna
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Sign-off of run 14
+     - sign-off, FAIL
+     - -0.160 (output)
+     -
+     - +0.014
+     -
+     - 0
+     - 57.0%
+     - Lane runs 12 to 15
+   * - jte_lane
+     - Run 15, run 14 with the ECO again
+     - final, GDS
+     - +0.066
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 markers, 0 antenna
+     - 57.0%
+     - Lane runs 12 to 15
    * - jte_top
      - First synthesis
      - synthesis

@@ -1,12 +1,12 @@
-#####################
-Lane runs 12 to 14
-#####################
+##################
+Lane runs 12 to 15
+##################
 
 Runs 12 to 14 rebuilt the lane from synthesis with the RTL of commit
 e928837 (the ring handshake fix and the Gray assertions, which synthesis
 removes) and with the fixes that the sign-off of run 11 called for. All three
-ran in the shared build with ``THREADS=8``. Run 14 is the one signed off and
-the one whose views the top uses.
+ran in the shared build with ``THREADS=8``. Run 15 repeats run 14's last two
+stages; it is the one signed off and the one whose views the top uses.
 
 
 Run 12: port buffers, lane clock at 1.4 ns, clock nets on any layer
@@ -148,3 +148,24 @@ against 0.166 ns after the tree; lane_clk registers at 2.288 / 2.319 /
 (``u_stim.u_nco.phase[*]`` at 2.57 ns) and the earliest behind the MAC's
 gate (1.86 ns): the gated branches, balanced at the tree, moved apart once
 routed. The spread misses the plan's 0.7 ns inside a partition.
+
+
+Run 15
+======
+
+Sign-off of run 14 passed every check but the output setup of seven
+``dsk_word`` ports and the record::
+
+    fail output_setup/func/slow_1p08V_125C: -0.15982 ns (at least 0), dsk_word[21]_reg/Q to dsk_word[21]; 7 of 178 endpoints miss, by 0.668 ns in all
+
+The flow's final report had the same path at +0.082 ns. Its data arrival
+agreed with sign-off's within 22 ps; the difference was the reference
+register. The SDC picks the register nearest the mean clock arrival when it
+is read, and the flow read it before the parasitics, so the chosen register
+lay 0.26 ns later once extracted (2.417 against 2.154 ns). The ECO and final
+sessions now read the constraints again after the parasitics. Run 15 redid
+the ECO and final stages of run 14 with that change: the ECO saw -0.289 ns
+setup and -0.048 ns hold, changed 33 cells, routed 60 nets again with no
+marker or antenna violation, and the final extracted slack is +0.066 ns
+setup, +0.031 ns hold at the fast corner and +0.036 ns on the lane clock at
+the slow corner.
