@@ -121,9 +121,12 @@ $(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
 	$(call openroad_run,flow/drt.tcl,9_drt,CORNERS="$(STAGE_CORNERS)")
 	@grep -E '^(router markers|antenna|slack setup|slack hold)' $(BUILD)/reports/9_drt.rpt
 
+# Repair of the last timing misses on the extracted detailed route. The top
+# adds delay cells where hold still misses in front of a lane pin.
+ECO_HOLD := $(if $(filter jte_top,$(LEVEL)),flow/eco_hold.tcl)
 # Repair of the last timing misses on the extracted detailed route
 $(BUILD)/9_eco.odb.hash: $(BUILD)/9_drt.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/extract.tcl \
-        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) FORCE
+        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) $(ECO_HOLD) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
@@ -131,6 +134,8 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
 	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_drt)
 	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
 	$(call openroad_run,flow/eco.tcl,9_eco_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
+	$(if $(ECO_HOLD),$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_3,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco))
+	$(if $(ECO_HOLD),$(call openroad_run,flow/eco_hold.tcl,9_eco_hold,CORNERS="$(STAGE_CORNERS)"))
 	@cat $(BUILD)/reports/9_eco.rpt
 
 # Fill, final database and GDS

@@ -34,3 +34,10 @@ on the placed views, before any clock tree existed.
 These runs were made on the placed databases and on the routed lane of the
 first routing runs. The checks have not been run on lane run 11 or top run 2
 as a set. That is open in signoff/pending.
+
+The utilization check had a fault of its own: it took fill cells out of the
+count a second time, although the shared count already leaves them out. On
+lane run 12's filled database it read 20.1% against the true 57.0%, a pass
+where the level fails. The double subtraction was removed; run on a placed
+database, where there is no fill, the old and new counts agree.
+
