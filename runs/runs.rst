@@ -283,7 +283,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 124 at the first route
      -
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Scratch route of run 12's tree, clock nets on Metal4 and Metal5
      - global route, 5 rounds
@@ -293,7 +293,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      -
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Run 12
      - final, GDS
@@ -303,7 +303,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      - 0 markers, 1 antenna
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Sign-off of a copy of run 12
      - sign-off, FAIL
@@ -313,7 +313,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      -
      - 0
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Scratch ECO on run 12
      - ECO, extracted
@@ -323,7 +323,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      -
      - 0 markers
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Run 13
      - detailed route, stopped
@@ -333,7 +333,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      - 0 markers, 1 antenna
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Run 14
      - final, GDS
@@ -343,7 +343,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      - 0 markers, 0 antenna
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Sign-off of run 14
      - sign-off, FAIL
@@ -353,7 +353,7 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      -
      - 0
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
    * - jte_lane
      - Run 15, run 14 with the ECO again
      - final, GDS
@@ -363,7 +363,37 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      - 0 markers, 0 antenna
      - 57.0%
-     - Lane runs 12 to 15
+     - Lane runs 12 to 16
+   * - jte_lane
+     - Sign-off of run 15
+     - sign-off, FAIL (two stale open-item rows)
+     - +0.068
+     -
+     - +0.016
+     -
+     - 0
+     - 57.0%
+     - Lane runs 12 to 16
+   * - jte_lane
+     - Run 16, run 14 with two ECO rounds
+     - final, GDS
+     - +0.058
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 markers, 0 antenna
+     - 57.0%
+     - Lane runs 12 to 16
+   * - jte_lane
+     - Sign-off of run 16
+     - sign-off, PASS
+     - +0.063
+     -
+     - +0.013 (shift, fast)
+     -
+     - 0
+     - 57.0%
+     - Lane sign-off of run 16
    * - jte_top
      - First synthesis
      - synthesis

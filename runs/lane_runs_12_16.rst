@@ -1,12 +1,12 @@
 ##################
-Lane runs 12 to 15
+Lane runs 12 to 16
 ##################
 
 Runs 12 to 14 rebuilt the lane from synthesis with the RTL of commit
 e928837 (the ring handshake fix and the Gray assertions, which synthesis
 removes) and with the fixes that the sign-off of run 11 called for. All three
-ran in the shared build with ``THREADS=8``. Run 15 repeats run 14's last two
-stages; it is the one signed off and the one whose views the top uses.
+ran in the shared build with ``THREADS=8``. Runs 15 and 16 repeat run 14's last
+stages; run 16 is the one signed off and the one whose views the top uses.
 
 
 Run 12: port buffers, lane clock at 1.4 ns, clock nets on any layer
@@ -169,3 +169,30 @@ setup and -0.048 ns hold, changed 33 cells, routed 60 nets again with no
 marker or antenna violation, and the final extracted slack is +0.066 ns
 setup, +0.031 ns hold at the fast corner and +0.036 ns on the lane clock at
 the slow corner.
+
+Sign-off of run 15 passed every check; the verdict was FAIL only because two
+rows of the open-items list (slack and record) had nothing left under them,
+and the run wrote ``runs/signoff.csv`` (``--record``).
+
+
+Run 16
+======
+
+At the top, one ECO round passed the extracted route and then left a setup
+miss behind its own repair (see the top's record), so the ECO stage now runs
+two rounds, each after an extraction of its own, and calls repair_design only
+where the extraction shows a slew or capacitance miss, without a margin.
+Run 16 redid run 14's ECO and final stages with it::
+
+    eco: 9_drt extracted worst setup -0.289 ns, worst hold -0.048 ns, 0 slew and 0 capacitance misses
+    eco: 21 cells added, resized or moved; 0 nets routed again
+    eco: 9_eco extracted worst setup 0.058 ns, worst hold 0.014 ns, 0 slew and 0 capacitance misses
+    eco: nothing to repair
+
+The line "0 nets routed again" counts only the nets whose wires the script
+removed; the incremental global router had already taken the wires of the
+changed nets, and sign-off's routing check found no open net. The count is a
+weakness of the report line, not yet mended.
+
+The sign-off of run 16 (flow of commit d5a5805) is the lane's first
+``SIGNOFF PASS``; see Lane sign-off of run 16.
