@@ -498,5 +498,6 @@ global route of its clock-tree database, since its own global route did not
 finish.
 
 The records named in the last column give the tool's lines, the cause and
-the fix for each run that decided something. No run of either level has
-passed sign-off yet, and the top has no sign-off run.
+the fix for each run that decided something. Lane run 16 passes sign-off
+(Lane sign-off of run 16). Top runs 3 to 5 are in their own record (Top runs
+3 to 5); the whole sign-off of top run 5 fails.

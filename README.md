@@ -12,61 +12,49 @@ per stage, driven by make.
 
 ![Placed top level with the four lane partitions](runs/jte_top_place.png)
 
-The design is **not signed off**. See "Closed and open" below.
+The lane partition `jte_lane` passes sign-off (`SIGNOFF PASS`, lane run 16); the top `jte_top`
+does not. See "Closed and open" below.
 
 ## Targets and measured results
 
-Layout figures come from the runs recorded in runs/ (named in the last column), made in the
-working build while the flow was written. Commit 89a024f holds the flow scripts as they stood
-after those runs; the runs have not yet been repeated from a clean checkout. They predate the
-last RTL changes (the ring handshake fix and the Gray assertions). Bench, coverage and mutant
-figures come from the sign-off runs of commit 0e443e0. Slow corner is 1.08 V and 125 C with
-5% OCV.
+Figures come from lane run 16 and top run 5 (flow of commit 8dfe326, `THREADS=8`) and their
+sign-off runs, recorded in runs/ (lane_runs_12_16.rst, lane_signoff_run16.rst, top_runs_3_5.rst).
+Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slow corner, uncertainty 0.22 ns | slack >= 0 at 7.272 ns | lane +0.258 ns (sign-off); top +0.629 ns (flow, extracted) | lane run 11 sign-off; top run 2 |
-| lane_clk setup, uncertainty 0.36 ns | slack >= 0 at 11.95 ns | lane +2.180 ns | lane run 11 |
-| hold, 50 ps, slow and fast | slack >= 0 | lane func +0.007 ns fast, shift -0.420 ns (scan_out[2]); top func -0.005 ns, shift -1.865 ns | lane run 11 sign-off; top run 2 sign-off (partial) |
-| core_clk insertion from the block pin | <= 5.1 ns | lane 2.63 ns (max register); top: every register by 3.55 ns | lane run 11; top run 2 |
-| core_clk skew in a partition / across the block | <= 0.7 / 0.8 ns | lane 0.711 ns (open); lanes within 0.05 ns of the top's registers, flat check not run | lane run 11; top run 2 |
-| lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | 0.965 ns / 0.059 ns | lane run 11 |
-| Gray bus spread / datapath delay, every bus | <= 1.0 / 6.0 ns | 0.225 ns (rptr) / 0.597 ns (rptr[8]) | check-gray on the routed lane of 00:19 (run 8) |
-| utilization, partitions and top | 56% | lane 56.5%; top 39.8% (open) | lane run 11; top run 2 |
-| channels between partitions | 30 um | 30 um, hard blockages | floorplan check in CI |
-| static IR drop | 3% per rail, 1.5% per level | not measured (open) | |
-| bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload, CI |
-| bonded deskew at 64 words, +-100 ppm | error-free | 0 alignment and bonded PRBS errors | bench runs bonded_plus, bonded_minus |
-| coverage, lines / branches | >= 90% | 99.0% / 98.6% | signoff coverage, top bench |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 26 of 30 / 17 of 20 | signoff mutants at each level |
-| cells (estimates): lane, top, block | 18,000, 10,500, 82,500 | 23,240, 15,585, 108,545 (synthesis) | first synthesis, BANDS = 1 |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.063 ns (sign-off); top +0.250 ns (flow, extracted) | lane run 16 sign-off; top run 5 |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.013 ns; top: shift output hold -0.015 ns at scan_out[2] (open) | sign-off of both |
+| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | lane 2.60 ns max / 0.743 ns (open); top registers 3.49 ns mean | lane run 16; top run 5 |
+| lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | about 2.33 ns at the block (over the 1.4 ns design value, open) / 0.071 ns | lane run 16 |
+| shift-mode port skew | within 1.2 ns of the mean | passes at both levels (lane 0.362 ns) | sign-off of both |
+| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | passes (make check-gray) | lane run 16 |
+| utilization | 56% | lane 57.0% (open); top 39.8%, die 3,656.64 x 1,757.70 um; at 56% it would be 3,656.64 x 1,630.92 um | final databases |
+| static IR drop | 1.5% per level | lane 0.12% (sign-off) | lane run 16 sign-off |
+| power, typical | - | lane 33.09 mW | lane run 16 sign-off |
+| bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
+| coverage, lines / branches | >= 90% | lane 98.6% / 98.1% | lane sign-off |
+| cells (estimates): lane, top | 18,000, 10,500 | 23,240, 15,583 (synthesis) | synthesis |
 | SRAMs | 15 | 15 | |
+
+Lane: standard cells 463,438 um2, macros 173,882 um2, outline 877.2 x 1,304.1 um. Top: standard
+cells 392,540 um2, macros 235,850 um2 outside the lanes.
 
 ## Closed and open
 
-Closed: the full RTL of both levels at BANDS = 1 (the plan's sizing rule gave the lane 26,357
-cells at two bands and 23,240 at one), the specification and interface documents, the crossing
-plan and the design review table, the self-checking testbench with its reference model (ten
-runs, 15 s of simulation), coverage at the top and mutants at both levels, the flow from synthesis to
-GDS for both levels, and CI (`make ci`, about 15 minutes).
+Closed: RTL of both levels, the bench and model, the flow from synthesis to GDS with an ECO stage
+on the extracted route, lane sign-off (`SIGNOFF PASS`), scan-shift and four-state simulations
+(pass on both final netlists), Gray-bus check (passes), CI (`make ci`, about 14 minutes).
 
-Open, each listed with its figure in signoff/pending:
+Open, each with its figure in signoff/pending:
 
-- Sign-off does not pass at either level. The lane's whole run (run 11) passes structure,
-  equivalence, routing, antennas, grid, DRC and LVS, and fails on shift-mode hold and
-  port skew, a few slew and capacitance pins, and the power and IR checks, which cannot read the
-  parasitics of some output-port nets (cause not found). The top's whole run has not finished.
-- Shift mode puts one test clock on ports whose trees differ by 1.3 to 2.3 ns (the lane tree
-  is kept short for SerDes hold), so port skew and output hold miss in shift. The flow repairs
-  hold in func mode only.
-- The top strip had to grow from 294.84 um to 438.48 um to route, so the top sits at 39.8%
-  against the 56% target.
-- IR drop is not measured. Flat timing, clock skew across the block, the four-state and
-  scan-shift simulations have not been rerun on the routed databases; top scan chains 12 and
-  14 end on flops without a reset.
-- Cell counts are above the plan's estimates at both levels.
-- The locked cells figures (36,000 for the lane and 21,000 for the top) are twice the
-  specification's 18,000 and 10,500; the size check is judged against the locked figures.
+- Top sign-off fails: one net left open by the top's hold ECO script (routing, LVS, parasitics),
+  165 ports that reach lane pins without a top buffer, shift output hold -0.015 ns at scan_out[2],
+  and 6 NW.b1 DRC violations along y = 1630.35 um.
+- Own checks: core_clk skew in the lane 0.743 ns (0.7), the lane clock above its 1.4 ns design
+  value, and one failure in each of three flat-timing runs, not yet read.
+- Lane utilization 57.0% against 56%; top 39.8%.
+- Cell counts above the plan's estimates; the locked cells figures are twice the specification's.
 
 ## Using the repository
 
