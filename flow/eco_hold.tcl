@@ -26,7 +26,7 @@ proc endpoint_slack {pin side} {
     if {[llength $paths] == 0} {
         return inf
     }
-    return [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+    return [get_property [lindex $paths 0] slack]
 }
 
 set misses {}
@@ -77,8 +77,11 @@ if {[llength $added] > 0} {
     check_placement -verbose
     global_connect
     # The nets of the new cells and the nets that lost the pins are routed again.
-    foreach name $added {
-        set inst [$block findInst $name]
+    # insert_buffer appends a number to the name that it is given.
+    foreach inst [$block getInsts] {
+        if {![string match hold_delay_* [$inst getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
