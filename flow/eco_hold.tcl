@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
     }
 }
 set added {}
+global_route -start_incremental
 foreach pin_name $misses {
     set pin [get_pins $pin_name]
     for {set count 0} {$count < 4} {incr count} {
@@ -56,11 +57,20 @@ foreach pin_name $misses {
             break
         }
         set name hold_delay_[llength $added]
-        set iterm [[ord::get_db_block] findITerm $pin_name]
+        # The delay cell goes beside the net's driver: the endpoint is often
+        # a lane pin, inside the lane, and legalization from there moved the
+        # first such cell 1 mm away (top run 5).
+        set iterm [$block findITerm $pin_name]
         set location {}
         if {$iterm ne "NULL"} {
-            lassign [$iterm getAvgXY] found x y
-            set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [$other getAvgXY] found x y
+                    if {$found} {
+                        set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+                    }
+                }
+            }
         }
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin_name] {*}$location \
             -buffer_name $name -net_name $name
@@ -89,6 +99,9 @@ if {[llength $added] > 0} {
             }
         }
     }
+    # The touched nets get global routes before detailed routing: without
+    # them the first delay cell's net stayed open (top run 5).
+    global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
     set markers 0
     if {[file exists $build_dir/reports/9_eco_drc.rpt]} {
@@ -100,6 +113,7 @@ if {[llength $added] > 0} {
     report_line $report "router markers $markers"
     report_line $report "antenna violations [ant::antenna_violation_count]"
 } else {
+    global_route -end_incremental
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }

@@ -36,7 +36,13 @@ set strip_area [expr {($cell_area * $growth + $table_area) / $utilization}]
 set routing_height 1.5
 set strip_rows [expr {int(ceil($routing_height * $strip_area / $core_width / $row_height))}]
 set lane_rows [expr {int(ceil($lane_height / $row_height))}]
-set core_height [expr {($lane_rows + $strip_rows) * $row_height}]
+
+# Rows south of the lanes for the buffers of the ports on the south edge
+# (SerDes and lane resets). Without them the buffers found no row near their
+# ports and detoured (top run 3: 7,132 global routing overflow), and without
+# the buffers these ports met lane pins unbuffered (sign-off of top run 5).
+set south_rows 6
+set core_height [expr {($south_rows + $lane_rows + $strip_rows) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "top outline %.2f x %.2f um, strip %.2f um" $die_width $die_height [expr {$strip_rows * $row_height}]]
 
@@ -50,12 +56,13 @@ set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
-set lanes_y1 [expr {$core_y0 + $lane_height}]
+set lanes_y0 [expr {$core_y0 + $south_rows * $row_height}]
+set lanes_y1 [expr {$lanes_y0 + $lane_height}]
 
-# Lanes in a row on the south edge of the core
+# Lanes in a row above the south rows
 set x $lane_x0
 foreach lane $lanes {
-    place_macro -macro_name [$lane getName] -location [list $x $core_y0] -orientation R0 -exact
+    place_macro -macro_name [$lane getName] -location [list $x $lanes_y0] -orientation R0 -exact
     set x [expr {$x + $lane_pitch}]
 }
 
@@ -63,7 +70,7 @@ foreach lane $lanes {
 for {set i 1} {$i < [llength $lanes]} {incr i} {
     set west [ord::dbu_to_microns [[[lindex $lanes [expr {$i - 1}]] getBBox] xMax]]
     set east [ord::dbu_to_microns [[[lindex $lanes $i] getBBox] xMin]]
-    create_blockage -region [list $west $core_y0 $east $lanes_y1]
+    create_blockage -region [list $west $lanes_y0 $east $lanes_y1]
 }
 
 # Tables in a row on the north edge, centred, pins facing south. u_mask
@@ -86,6 +93,15 @@ place_macro -macro_name [[lindex $captures 1] getName] -orientation R0 -exact \
 # Add keep-outs and cut rows
 foreach table [concat $mask $captures] {
     macro_keepouts $table $halo $pin_keepout
+    # The pin-side keep-out is soft, and cells in the row touching a table
+    # put their NWell 1.565 um from the table's, closer than NW.b1 allows
+    # (sign-off of top run 5: 6 markers at the tables' south corners).
+    # That row stays empty.
+    set box [$table getBBox]
+    set tx0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
+    set tx1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
+    set ty0 [ord::dbu_to_microns [$box yMin]]
+    create_blockage -region [list $tx0 [expr {$ty0 - 2.0}] $tx1 $ty0]
 }
 # The channels lose their rows too, so no rail is left there without a strap.
 # This also widens the tables' side halos to half a channel.

@@ -116,6 +116,15 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$round > 1 && $setup >= 0 && $hold >= 0} {
         break
     }
+    # A round that gained nothing on setup stops the loop, and the rest is
+    # left to the ECO on the detailed route. On top run 6 round 3 started at
+    # round 2's -0.112 ns, and its incremental route then stopped with the
+    # wrapped edge count above, as did the full route after it.
+    if {$round > 2 && $setup <= $last_setup + 0.005e-9 && $hold >= 0} {
+        puts "grt: no setup gain in the last round, leaving the rest to the ECO"
+        break
+    }
+    set last_setup $setup
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.1 -repair_tns 100

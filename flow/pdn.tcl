@@ -58,9 +58,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Join each lane's TopMetal1 supply pins to the top's straps above them.
-# pdngen keeps its straps a spacing away from the lanes, so each pin gets a
-# strap of its own width that runs from its foot to past that gap.
+# Join each lane's TopMetal1 supply pins to the top's straps above and below
+# them. pdngen keeps its straps a spacing away from the lanes, so each pin
+# gets a strap of its own width that runs past that gap at both ends.
 if {$design eq "jte_top"} {
     set block [ord::get_db_block]
     set top_layer [[ord::get_db_tech] findLayer TopMetal1]
@@ -78,7 +78,7 @@ if {$design eq "jte_top"} {
                     if {[$box getTechLayer] ne $top_layer} {
                         continue
                     }
-                    odb::dbSBox_create $wire $top_layer [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+                    odb::dbSBox_create $wire $top_layer [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin] - $reach}] \
                         [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax] + $reach}] STRIPE
                 }
             }

@@ -9,49 +9,8 @@ set report $build_dir/reports/6_place.rpt
 # under case analysis are left to the tree and to their constant.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# At the top, a port that only meets lane pins keeps no buffer: the lane has
-# its own port buffer behind the pin. The SerDes ports sit on the south edge
-# under the lanes, where their buffers found no row nearby, and the detours
-# overflowed global routing under the lanes (top run 3: 7,132).
-if {$design eq "jte_top"} {
-    set removed 0
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set port_net [$bterm getNet]
-        if {$port_net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$port_net getITerms] {
-            set buffer [$iterm getInst]
-            if {![regexp {^(input|output)\d+$} [$buffer getName]]} {
-                continue
-            }
-            set inner_pin [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]
-            set inner_net [[$buffer findITerm $inner_pin] getNet]
-            set lane_only 1
-            set others {}
-            foreach other [$inner_net getITerms] {
-                if {[$other getInst] eq $buffer} {
-                    continue
-                }
-                if {[[[$other getInst] getMaster] getName] ne "jte_lane"} {
-                    set lane_only 0
-                }
-                lappend others $other
-            }
-            if {!$lane_only || [llength $others] == 0 || [llength [$inner_net getBTerms]] > 0} {
-                continue
-            }
-            odb::dbInst_destroy $buffer
-            foreach other $others {
-                $other disconnect
-                $other connect $port_net
-            }
-            odb::dbNet_destroy $inner_net
-            incr removed
-        }
-    }
-    puts "place: $removed port buffers before lane pins removed"
-}
+# At the top, the buffers of the ports on the south edge, in front of the
+# lanes' SerDes and reset pins, take the rows south of the lanes.
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

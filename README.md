@@ -51,6 +51,12 @@ Open, each with its figure in signoff/pending:
 - Top sign-off fails: one net left open by the top's hold ECO script (routing, LVS, parasitics),
   165 ports that reach lane pins without a top buffer, shift output hold -0.015 ns at scan_out[2],
   and 6 NW.b1 DRC violations along y = 1630.35 um.
+- The flow after top run 5 differs at the top: six cell rows south of the lanes keep the port
+  buffers, the row touching each table's south edge is blocked (NW.b1), the hold ECO places at
+  the driver and routes globally first, and global-route repair stops after a round without
+  gain. Top run 6 with these changes reached global routing with no overflow and -0.112 ns setup
+  (runs/top_run6.rst); its detailed route, ECO, GDS and sign-off have not run, so the top figures
+  above are still those of top run 5 and the top die is now 3,656.64 x 1,780.38 um.
 - Own checks: core_clk skew in the lane 0.743 ns (0.7), the lane clock above its 1.4 ns design
   value, and one failure in each of three flat-timing runs, not yet read.
 - Lane utilization 57.0% against 56%; top 39.8%.
