@@ -26,6 +26,15 @@ repair round from the same -0.112 ns; its incremental route stopped with
 ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (224, 233)
 usage=65535 limit=3000``, and so did the full route after it, ending the stage.
 
-Not finished: detailed routing, ECO, GDS and the top's sign-off of this run
-were still running when the session's work was landed, so no routed figure
-of the run exists. The top's sign-off figures stay those of top run 5.
+Detailed route, ECO and GDS then finished (``stream: wrote build/jte_top/final.gds (360 cells)``):
+
+- eco: ``eco: 9_drt extracted worst setup 0.516 ns, worst hold -0.103 ns, 0 slew and 0 capacitance misses``
+- eco: ``eco: 9_eco extracted worst setup 0.516 ns, worst hold -0.044 ns, 0 slew and 0 capacitance misses``
+- eco hold step: ``eco: hold u_ring.in_data[8]/D -0.044 ns, setup 7.476 ns``, then ``0.187 ns``; ``router markers 0``, ``antenna violations 0``
+- final: ``slack setup core_clk  slow_1p08V_125C  worst    0.516  total      0.000  failing 0``
+- final: ``slack hold  core_clk  slow_1p08V_125C  worst    0.011  total      0.000  failing 0``
+- final: ``slack hold  core_clk  fast_1p32V_m40C  worst    0.023  total      0.000  failing 0``
+- final: ``utilization 37.9% of 1660046 um2``
+
+The top's sign-off of this run has not been run, so its sign-off figures
+stay those of top run 5; this run's GDS is in the build folder only.

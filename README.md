@@ -54,9 +54,10 @@ Open, each with its figure in signoff/pending:
 - The flow after top run 5 differs at the top: six cell rows south of the lanes keep the port
   buffers, the row touching each table's south edge is blocked (NW.b1), the hold ECO places at
   the driver and routes globally first, and global-route repair stops after a round without
-  gain. Top run 6 with these changes reached global routing with no overflow and -0.112 ns setup
-  (runs/top_run6.rst); its detailed route, ECO, GDS and sign-off have not run, so the top figures
-  above are still those of top run 5 and the top die is now 3,656.64 x 1,780.38 um.
+  gain. Top run 6 with these changes routed globally with no overflow and reached GDS with
+  +0.516 ns setup and +0.011 ns hold on the flow's extraction, 37.9% utilization, die
+  3,656.64 x 1,780.38 um (runs/top_run6.rst). Its sign-off has not run, so the top's sign-off
+  figures above are still those of top run 5.
 - Own checks: core_clk skew in the lane 0.743 ns (0.7), the lane clock above its 1.4 ns design
   value, and one failure in each of three flat-timing runs, not yet read.
 - Lane utilization 57.0% against 56%; top 39.8%.
