@@ -48,11 +48,12 @@ include flow/pnr.mk
 include flow/checks.mk
 
 # Continuous integration
-# Mutants join the bench checks from the first landing whose testbench passes.
+# Mutants join the bench checks from the first landing whose testbench passes,
+# and line and branch coverage from the RTL's freeze.
 CI_MUTANTS ?= 1
 CI_OUT := build/ci
 comma := ,
-CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Each part runs under make -k, so one failure still lets the others report.
 .PHONY: ci-function ci-lane ci-top ci-cases cases

@@ -484,6 +484,46 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers
      - 39.8%
      - Top strip height
+   * - jte_top
+     - Run 3
+     - global route, stopped
+     -
+     -
+     -
+     - 7,132
+     -
+     -
+     - Top runs 3 to 5
+   * - jte_top
+     - Run 4
+     - final, GDS
+     - -0.528
+     -
+     -
+     - 0
+     -
+     -
+     - Top runs 3 to 5
+   * - jte_top
+     - Run 5
+     - final, GDS; sign-off FAIL
+     - +0.250
+     - 0
+     - +0.026 (fast)
+     - 0
+     - 0 markers; 6 NW.b1 in sign-off
+     - 39.8%
+     - Top runs 3 to 5
+   * - jte_top
+     - Run 6
+     - final, GDS
+     - +0.516
+     - 0
+     - +0.011 (slow)
+     - 0
+     - 0 markers
+     - 37.9%
+     - Top run 6
 
 
 About the runs

@@ -33,7 +33,7 @@ Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C w
 | static IR drop | 1.5% per level | lane 0.12% (sign-off) | lane run 16 sign-off |
 | power, typical | - | lane 33.09 mW | lane run 16 sign-off |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
-| coverage, lines / branches | >= 90% | lane 98.6% / 98.1% | lane sign-off |
+| coverage, lines / branches | >= 90% | lane 98.6% / 98.1%; top 99.0% / 98.6% | lane sign-off; top `--only coverage` at commit f7fffb0 |
 | cells (estimates): lane, top | 18,000, 10,500 | 23,240, 15,583 (synthesis) | synthesis |
 | SRAMs | 15 | 15 | |
 
@@ -67,7 +67,7 @@ Open, each with its figure in signoff/pending:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 15 minutes on 4 threads) |
+| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 15 minutes on 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
