@@ -13,54 +13,55 @@ per stage, driven by make.
 ![Placed top level with the four lane partitions](runs/jte_top_place.png)
 
 The lane partition `jte_lane` passes sign-off (`SIGNOFF PASS`, lane run 16); the top `jte_top`
-does not. See "Closed and open" below.
+fails it on one DRC rule (top run 6). See "Closed and open" below.
 
 ## Targets and measured results
 
-Figures come from lane run 16 and top run 5 (flow of commit 8dfe326, `THREADS=8`) and their
-sign-off runs, recorded in runs/ (lane_runs_12_16.rst, lane_signoff_run16.rst, top_runs_3_5.rst).
-Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C with 5% OCV.
+Figures come from lane run 16 and top run 6 (flow of commit 51afd2b, `THREADS=8`, rebuilt from
+an empty build folder) and their sign-off runs, recorded in runs/ (lane_runs_12_16.rst,
+lane_signoff_run16.rst, top_run6.rst). Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.063 ns (sign-off); top +0.250 ns (flow, extracted) | lane run 16 sign-off; top run 5 |
-| hold, slow and fast, both modes | slack >= 0 | lane +0.013 ns; top: shift output hold -0.015 ns at scan_out[2] (open) | sign-off of both |
-| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | lane 2.60 ns max / 0.743 ns (open); top registers 3.49 ns mean | lane run 16; top run 5 |
-| lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | about 2.33 ns at the block (over the 1.4 ns design value, open) / 0.071 ns | lane run 16 |
-| shift-mode port skew | within 1.2 ns of the mean | passes at both levels (lane 0.362 ns) | sign-off of both |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.063 ns; top +0.612 ns | sign-off of both |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.013 ns; top +0.049 ns; flat timing -0.023 ns (open) | sign-off of both; make checks |
+| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | lane 0.742 ns skew (open); top registers 0.182 ns; insertion 3.97 ns at most | make checks (flat) |
+| core_clk skew across the block | <= 0.8 ns | 0.856 ns (open) | make checks (flat) |
+| lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | 2.50 ns at the block (over the 1.4 ns design value, open) / 0.071 ns | make checks (flat) |
+| shift-mode port skew | within 1.2 ns of the mean | lane 0.352 ns, top 0.485 ns | sign-off of both |
 | Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | passes (make check-gray) | lane run 16 |
-| utilization | 56% | lane 57.0% (open); top 39.8%, die 3,656.64 x 1,757.70 um; at 56% it would be 3,656.64 x 1,630.92 um | final databases |
-| static IR drop | 1.5% per level | lane 0.12% (sign-off) | lane run 16 sign-off |
-| power, typical | - | lane 33.09 mW | lane run 16 sign-off |
+| utilization | 56% | lane 57.0% (open); top 37.9%, die 3,656.64 x 1,780.38 um; at 56% it would be 3,656.64 x 1,631.63 um | make check-utilization |
+| static IR drop | 1.5% per level | lane 0.12%, top 0.06% | sign-off of both |
+| power, typical | - | lane 33.09 mW, top 162.57 mW (four lanes included) | sign-off of both |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
-| coverage, lines / branches | >= 90% | lane 98.6% / 98.1%; top 99.0% / 98.6% | lane sign-off; top `--only coverage` at commit f7fffb0 |
+| coverage, lines / branches | >= 90% | lane 98.6% / 98.1%; top 99.0% / 98.6% | sign-off of both |
 | cells (estimates): lane, top | 18,000, 10,500 | 23,240, 15,583 (synthesis) | synthesis |
 | SRAMs | 15 | 15 | |
 
-Lane: standard cells 463,438 um2, macros 173,882 um2, outline 877.2 x 1,304.1 um. Top: standard
-cells 392,540 um2, macros 235,850 um2 outside the lanes.
+Lane: standard cells 463,438 um2, macros 173,882 um2, outline 877.2 x 1,304.1 um, 57.0%; at 56%
+the outline would be 877.2 x 1,327.2 um. Top: standard cells 393,979 um2 and macros 235,850 um2
+outside the lanes, die 3,656.64 x 1,780.38 um, 37.9%; at 56% the die would be
+3,656.64 x 1,631.63 um (make check-utilization on lane run 16 and top run 6).
 
 ## Closed and open
 
 Closed: RTL of both levels, the bench and model, the flow from synthesis to GDS with an ECO stage
-on the extracted route, lane sign-off (`SIGNOFF PASS`), scan-shift and four-state simulations
-(pass on both final netlists), Gray-bus check (passes), CI (`make ci`, about 14 minutes).
+on the extracted route, lane sign-off (`SIGNOFF PASS`), the top's sign-off apart from one DRC
+rule, scan-shift and four-state simulations (pass on both final netlists), Gray-bus check
+(passes), flat timing of func and shift at the slow corner, CI (`make ci`, about 14 minutes).
 
 Open, each with its figure in signoff/pending:
 
-- Top sign-off fails: one net left open by the top's hold ECO script (routing, LVS, parasitics),
-  165 ports that reach lane pins without a top buffer, shift output hold -0.015 ns at scan_out[2],
-  and 6 NW.b1 DRC violations along y = 1630.35 um.
-- The flow after top run 5 differs at the top: six cell rows south of the lanes keep the port
-  buffers, the row touching each table's south edge is blocked (NW.b1), the hold ECO places at
-  the driver and routes globally first, and global-route repair stops after a round without
-  gain. Top run 6 with these changes routed globally with no overflow and reached GDS with
-  +0.516 ns setup and +0.011 ns hold on the flow's extraction, 37.9% utilization, die
-  3,656.64 x 1,780.38 um (runs/top_run6.rst). Its sign-off has not run, so the top's sign-off
-  figures above are still those of top run 5.
-- Own checks: core_clk skew in the lane 0.743 ns (0.7), the lane clock above its 1.4 ns design
-  value, and one failure in each of three flat-timing runs, not yet read.
-- Lane utilization 57.0% against 56%; top 39.8%.
+- Top sign-off: 6 NW.b1 DRC markers at the tables' south corners (top run 6). The blockage under
+  each table now reaches the nearest row; this floorplan has not been signed off yet.
+- Flat timing at the fast corner: hold -0.010 ns (func) and -0.023 ns (shift) on paths between
+  the lanes and the top, because the top balanced its registers to a lane report that counted
+  the lane SDC's clock-port driver. The top now reads a lane report with its own driver, not yet
+  run.
+- Clock skew: 0.742 ns inside each lane (0.7) and 0.856 ns across the block (0.8), from clock nets
+  that detour round the lane's row of tables; the lane clock's 2.50 ns insertion is above its
+  1.4 ns design value, kept for shift-mode port skew.
+- Lane utilization 57.0% against 56%; top 37.9%.
 - Cell counts above the plan's estimates; the locked cells figures are twice the specification's.
 
 ## Using the repository
