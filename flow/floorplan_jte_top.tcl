@@ -93,15 +93,19 @@ place_macro -macro_name [[lindex $captures 1] getName] -orientation R0 -exact \
 # Add keep-outs and cut rows
 foreach table [concat $mask $captures] {
     macro_keepouts $table $halo $pin_keepout
-    # The pin-side keep-out is soft, and cells in the row touching a table
-    # put their NWell 1.565 um from the table's, closer than NW.b1 allows
-    # (sign-off of top run 5: 6 markers at the tables' south corners).
-    # That row stays empty.
+    # The pin-side keep-out is soft, and cells in the nearest row below a
+    # table put their NWell closer to the table's than NW.b1 allows (1.8 um).
+    # Sign-off found 6 markers at the tables' south corners in top run 5,
+    # where that row touched the tables, and again in top run 6, where it
+    # ended 2.18 um below them and a 2 um blockage reached no row. The
+    # blockage now reaches down to that row's lower edge, so the row stays empty.
     set box [$table getBBox]
     set tx0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
     set tx1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
     set ty0 [ord::dbu_to_microns [$box yMin]]
-    create_blockage -region [list $tx0 [expr {$ty0 - 2.0}] $tx1 $ty0]
+    set by0 [expr {$ty0 - 2.0 - $row_height}]
+    set by0 [expr {$core_y0 + floor(($by0 - $core_y0) / $row_height) * $row_height}]
+    create_blockage -region [list $tx0 $by0 $tx1 $ty0]
 }
 # The channels lose their rows too, so no rail is left there without a strap.
 # This also widens the tables' side halos to half a channel.

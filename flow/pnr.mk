@@ -42,6 +42,11 @@ TOP_INPUTS := $(LANE_DIR)/jte_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_D
 $(TOP_INPUTS): FORCE
 	$(MAKE) abstract LEVEL=jte_lane
 
+# The tree and the final report read the lane's register arrivals, with its
+# clock ports driven as the top drives them, from a report of its final stage.
+LANE_REPORT := $(LANE_DIR)/reports/final_top_driven.rpt
+$(LANE_REPORT): $(TOP_INPUTS) ;
+
 $(LANE_DIR)/final.gds: FORCE
 	$(MAKE) $(LANE_DIR)/final.gds LEVEL=jte_lane
 endif
@@ -91,7 +96,7 @@ STAGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 
 $(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) $(SHIFT_SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
-        flow/lane_clock_tap.tcl flow/report_lane.tcl flow/shift_hold.tcl $(TOP_INPUTS) FORCE
+        flow/lane_clock_tap.tcl flow/report_lane.tcl flow/shift_hold.tcl $(TOP_INPUTS) $(LANE_REPORT) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.odb.hash
@@ -140,7 +145,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
 
 # Fill, final database and GDS
 $(BUILD)/final.odb.hash: $(BUILD)/9_eco.odb flow/setup.tcl flow/report_stage.tcl flow/report_lane.tcl flow/extract.tcl \
-        flow/finish.tcl $(TOP_INPUTS) FORCE
+        flow/finish.tcl $(TOP_INPUTS) $(LANE_REPORT) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/final.odb: $(BUILD)/final.odb.hash

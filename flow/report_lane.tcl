@@ -1,12 +1,13 @@
 # Lane clock arrivals seen from the top
 
-# Mean clock arrival at a lane's own registers, from the routed lane's report
+# Mean clock arrival at a lane's own registers, from the routed lane's report,
+# with its clock ports driven as the top drives them
 proc lane_register_mean {clock_pin corner} {
-    set lane_report [open $::env(LANE_DIR)/reports/final.rpt]
+    set lane_report [open $::env(LANE_DIR)/reports/final_top_driven.rpt]
     set text [read $lane_report]
     close $lane_report
     if {![regexp -line "^arrival registers $clock_pin +$corner +pins +\\d+ +min +\\S+ +mean +(\\S+)" $text -> mean]} {
-        error "the lane's final report has no $clock_pin arrival at $corner"
+        error "the lane's top-driven report has no $clock_pin arrival at $corner"
     }
     return $mean
 }
