@@ -516,14 +516,24 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - Top runs 3 to 5
    * - jte_top
      - Run 6
-     - final, GDS
-     - +0.516
+     - final, GDS; sign-off FAIL
+     - +0.612 (sign-off)
      - 0
-     - +0.011 (slow)
+     - +0.049 (sign-off)
      - 0
-     - 0 markers
+     - 0 markers; 6 NW.b1 in sign-off
      - 37.9%
      - Top run 6
+   * - jte_top
+     - Run 7
+     - final, GDS
+     - +0.626
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0 markers
+     - 37.8%
+     - Top run 7
 
 
 About the runs

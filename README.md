@@ -13,24 +13,26 @@ per stage, driven by make.
 ![Placed top level with the four lane partitions](runs/jte_top_place.png)
 
 The lane partition `jte_lane` passes sign-off (`SIGNOFF PASS`, lane run 16); the top `jte_top`
-fails it on one DRC rule (top run 6). See "Closed and open" below.
+failed it on one DRC rule in top run 6, and the sign-off of top run 7, which addresses it, had
+not finished when these figures were written. See "Closed and open" below.
 
 ## Targets and measured results
 
-Figures come from lane run 16 and top run 6 (flow of commit 51afd2b, `THREADS=8`, rebuilt from
-an empty build folder) and their sign-off runs, recorded in runs/ (lane_runs_12_16.rst,
-lane_signoff_run16.rst, top_run6.rst). Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C with 5% OCV.
+Figures come from lane run 16 (rebuilt from an empty build folder), top run 6 (flow of commit
+51afd2b) and top run 7 (flow of commit a6b6bcc), all at `THREADS=8`, their sign-off runs and
+`make -k checks`, recorded in runs/ (lane_runs_12_16.rst, lane_signoff_run16.rst, top_run6.rst,
+top_run7.rst). Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.063 ns; top +0.612 ns | sign-off of both |
-| hold, slow and fast, both modes | slack >= 0 | lane +0.013 ns; top +0.049 ns; flat timing -0.023 ns (open) | sign-off of both; make checks |
-| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | lane 0.742 ns skew (open); top registers 0.182 ns; insertion 3.97 ns at most | make checks (flat) |
-| core_clk skew across the block | <= 0.8 ns | 0.856 ns (open) | make checks (flat) |
-| lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | 2.50 ns at the block (over the 1.4 ns design value, open) / 0.071 ns | make checks (flat) |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.063 ns; top +0.612 ns (run 6), +0.626 ns (run 7, flow) | sign-off of lane 16 and top 6; top run 7 final report |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.013 ns; top +0.049 ns (run 6); flat timing -0.015 ns in shift at the fast corner (run 7, open) | sign-off; make checks |
+| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 4.11 ns at most; skew lane 0.742 ns (open), top 0.142 ns | make checks (flat, top run 7) |
+| core_clk skew across the block | <= 0.8 ns | 0.868 ns (open) | make checks (flat, top run 7) |
+| lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | 2.50 ns at the block (over the 1.4 ns design value, open) / 0.071 ns | make checks (flat, top run 7) |
 | shift-mode port skew | within 1.2 ns of the mean | lane 0.352 ns, top 0.485 ns | sign-off of both |
 | Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | passes (make check-gray) | lane run 16 |
-| utilization | 56% | lane 57.0% (open); top 37.9%, die 3,656.64 x 1,780.38 um; at 56% it would be 3,656.64 x 1,631.63 um | make check-utilization |
+| utilization | 56% | lane 57.0% (open); top 37.8%, die 3,656.64 x 1,780.38 um; at 56% it would be 3,656.64 x 1,630.73 um | make check-utilization (top run 7) |
 | static IR drop | 1.5% per level | lane 0.12%, top 0.06% | sign-off of both |
 | power, typical | - | lane 33.09 mW, top 162.57 mW (four lanes included) | sign-off of both |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
@@ -39,9 +41,9 @@ lane_signoff_run16.rst, top_run6.rst). Top figures rest on the lane's abstract v
 | SRAMs | 15 | 15 | |
 
 Lane: standard cells 463,438 um2, macros 173,882 um2, outline 877.2 x 1,304.1 um, 57.0%; at 56%
-the outline would be 877.2 x 1,327.2 um. Top: standard cells 393,979 um2 and macros 235,850 um2
-outside the lanes, die 3,656.64 x 1,780.38 um, 37.9%; at 56% the die would be
-3,656.64 x 1,631.63 um (make check-utilization on lane run 16 and top run 6).
+the outline would be 877.2 x 1,327.2 um. Top (run 7): macros 235,850 um2 outside the lanes, die
+3,656.64 x 1,780.38 um, 37.8%; at 56% the die would be 3,656.64 x 1,630.73 um (make
+check-utilization). The top's standard-cell area was 393,979 um2 in run 6.
 
 ## Closed and open
 
@@ -52,16 +54,18 @@ rule, scan-shift and four-state simulations (pass on both final netlists), Gray-
 
 Open, each with its figure in signoff/pending:
 
-- Top sign-off: 6 NW.b1 DRC markers at the tables' south corners (top run 6). The blockage under
-  each table now reaches the nearest row; this floorplan has not been signed off yet.
-- Flat timing at the fast corner: hold -0.010 ns (func) and -0.023 ns (shift) on paths between
-  the lanes and the top, because the top balanced its registers to a lane report that counted
-  the lane SDC's clock-port driver. The top now reads a lane report with its own driver, not yet
-  run.
-- Clock skew: 0.742 ns inside each lane (0.7) and 0.856 ns across the block (0.8), from clock nets
+- Top sign-off: 6 NW.b1 DRC markers at the tables' south corners (top run 6). In top run 7 the
+  blockage under each table reaches the nearest row, and no cell but fill lies within 6 um
+  below a table; its sign-off had not finished when this was written.
+- Flat timing: shift hold -0.015 ns at the fast corner from map0_ready (top run 7). The top now
+  balances to a lane report with its own clock driver (func fast went from -0.010 to +0.004 ns),
+  but the lanes' registers still run 0.11 to 0.24 ns before the top's.
+- Clock skew: 0.742 ns inside each lane (0.7) and 0.868 ns across the block (0.8), from clock nets
   that detour round the lane's row of tables; the lane clock's 2.50 ns insertion is above its
   1.4 ns design value, kept for shift-mode port skew.
-- Lane utilization 57.0% against 56%; top 37.9%.
+- Lane utilization 57.0% against 56%; top 37.8%.
+- `make signoff` has not run end to end. Its steps (final of each level from an empty build
+  folder, `signoff run` on each, `make -k checks`) ran one by one.
 - Cell counts above the plan's estimates; the locked cells figures are twice the specification's.
 
 ## Using the repository
