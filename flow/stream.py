@@ -65,5 +65,10 @@ if empty:
     print(f"stream: cells without a drawing: {' '.join(sorted(empty)[:20])}")
     sys.exit(1)
 
-final.write(out)
+# Write no dates, so that the same layout gives the same file. Sign-off of
+# the top accepts a lane as signed off only on the very GDS of its run, and a
+# lane whose last stage ran again with no change broke that with a new date.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+final.write(out, options)
 print(f"stream: wrote {out} ({final.cells()} cells)")

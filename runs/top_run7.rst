@@ -65,3 +65,27 @@ parasitics of the same net. A clock buffer at the lane's pin would take that
 net inside the lane's own report. The core_clk skew across the block
 grew from 0.856 to 0.868 ns, because the lanes' own spread (0.742 ns) is
 unchanged and their means now differ by 0.127 ns.
+
+Sign-off
+========
+
+The whole sign-off of this run (``signoff 1.6d``, ``-j 10``) passed 26 checks
+in its first 14 minutes, slack, electrical, routing, parasitics, clocks, IR
+and power among them. LVS and DRC had not finished after 106 minutes and the
+run was stopped, so it has no verdict. The last DRC figures of the top are
+those of top run 6.
+
+The cause is the lane's GDS. The lane's final stage ran again after its
+sign-off, only to write the report above; its database came out identical,
+but the GDS writer put a new date into the file::
+
+    lane sign-off input build/jte_lane/final.gds  80536b1c9f8f69d2...
+    build/jte_lane/final.gds now                   43ff8c2573b1eae0...
+    build/jte_lane/final.odb, both                 8569c286c877b4bf...
+
+The top's sign-off treats a lane as signed off only on the GDS of that run,
+so DRC and LVS went into the lanes as well (the checked GDS was 114 MB,
+against 78.5 MB in top run 6, and the DRC decks ran 5 to 10 times longer).
+``flow/stream.py`` now writes no dates: two writes of the same lane DEF gave
+byte-identical files. The lane's sign-off must run again on the new GDS
+before the top's.

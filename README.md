@@ -13,8 +13,8 @@ per stage, driven by make.
 ![Placed top level with the four lane partitions](runs/jte_top_place.png)
 
 The lane partition `jte_lane` passes sign-off (`SIGNOFF PASS`, lane run 16); the top `jte_top`
-failed it on one DRC rule in top run 6, and the sign-off of top run 7, which addresses it, had
-not finished when these figures were written. See "Closed and open" below.
+failed it on one DRC rule in top run 6, and the sign-off of top run 7, which addresses that
+rule, was stopped without a verdict. See "Closed and open" below.
 
 ## Targets and measured results
 
@@ -56,7 +56,10 @@ Open, each with its figure in signoff/pending:
 
 - Top sign-off: 6 NW.b1 DRC markers at the tables' south corners (top run 6). In top run 7 the
   blockage under each table reaches the nearest row, and no cell but fill lies within 6 um
-  below a table; its sign-off had not finished when this was written.
+  below a table. Its sign-off passed 26 checks but was stopped with DRC and LVS unfinished after
+  106 minutes: the lane's GDS had been written again with a new date, so the top no longer took
+  the lane as signed off and checked inside it. The GDS is now written without dates; the
+  lane's and then the top's sign-off must run again.
 - Flat timing: shift hold -0.015 ns at the fast corner from map0_ready (top run 7). The top now
   balances to a lane report with its own clock driver (func fast went from -0.010 to +0.004 ns),
   but the lanes' registers still run 0.11 to 0.24 ns before the top's.
