@@ -50,7 +50,8 @@ check-utilization). The top's standard-cell area was 393,979 um2 in run 6.
 Closed: RTL of both levels, the bench and model, the flow from synthesis to GDS with an ECO stage
 on the extracted route, lane sign-off (`SIGNOFF PASS`), the top's sign-off apart from one DRC
 rule, scan-shift and four-state simulations (pass on both final netlists), Gray-bus check
-(passes), flat timing of func and shift at the slow corner, CI (`make ci`, about 14 minutes).
+(passes), flat timing of func at both corners and of shift at the slow corner, CI (`make ci`,
+about 15 minutes).
 
 Open, each with its figure in signoff/pending:
 
