@@ -79,13 +79,15 @@ ci-top:
 # Sign-off of both levels from a clean build, then the project's own checks
 # The lane runs first because the top reads its views and its sign-off
 # result. A failing verdict does not stop the later levels and checks, but
-# the target fails.
+# the target fails. SIGNOFF_FLAGS passes more options to signoff run, such as
+# --record.
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) final LEVEL=jte_lane || exit 1; \
-	signoff run signoff/jte_lane.toml -j $(THREADS) --out build/signoff/jte_lane || status=1; \
+	signoff run signoff/jte_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/jte_lane || status=1; \
 	$(MAKE) final LEVEL=jte_top || exit 1; \
-	signoff run signoff/jte_top.toml -j $(THREADS) --out build/signoff/jte_top || status=1; \
+	signoff run signoff/jte_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/jte_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
