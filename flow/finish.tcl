@@ -30,17 +30,6 @@ set_propagated_clock [all_clocks]
 
 report_stage $build_dir/reports/final.rpt
 
-# Register arrivals with the clock ports driven as the top drives them
-# The SDC drives every input from a buf_4, the clock ports too, which on the
-# long core_clk port net adds 0.20 ns at the slow corner that the top's buf_8
-# taps do not. The top balanced its registers to the lane's own report, and
-# flat timing of top run 6 then clocked the lanes' registers 0.31 to 0.43 ns
-# before the top's, with hold misses on paths from lanes to the top.
-if {$design eq "jte_lane"} {
-    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk lane_clk}]
-    file delete $build_dir/reports/final_top_driven.rpt
-    report_clock_arrivals $build_dir/reports/final_top_driven.rpt
-}
 if {$design eq "jte_top"} {
     source flow/report_lane.tcl
     report_lane_arrivals $build_dir/reports/final.rpt

@@ -6,6 +6,7 @@ NETLIST ?= $(BUILD)/1_synth.v
 SDC ?= constraints/$(LEVEL)_func.sdc
 LANE_DIR ?= build/jte_lane
 LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+STAGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 # Die x of u_lane0 in the top, a whole number of sites, which also sets the
 # top's strap offset
@@ -37,14 +38,17 @@ eco: $(BUILD)/9_eco.odb
 # The top needs the lane's views, and its GDS needs the lane's GDS. Every
 # top stage from the floorplan on reads the views, so each one's stamp
 # holds them.
+# The clock tree stage of both levels sources the scripts that read them.
+LANE_CLOCK_SCRIPTS := flow/lane_clock_tap.tcl flow/report_lane.tcl
+
 ifeq ($(LEVEL),jte_top)
 TOP_INPUTS := $(LANE_DIR)/jte_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/jte_lane_$(corner).lib)
 $(TOP_INPUTS): FORCE
 	$(MAKE) abstract LEVEL=jte_lane
 
-# The tree and the final report read the lane's register arrivals, with its
-# clock ports driven as the top drives them, from a report of its final stage.
-LANE_REPORT := $(LANE_DIR)/reports/final_top_driven.rpt
+# The tree and the final report read the lane's register arrivals behind its
+# clock pins, which the views' sessions write at the corners the stages load.
+LANE_REPORT := $(foreach corner,$(STAGE_CORNERS),$(LANE_DIR)/jte_lane_$(corner)_arrivals.rpt)
 $(LANE_REPORT): $(TOP_INPUTS) ;
 
 $(LANE_DIR)/final.gds: FORCE
@@ -89,14 +93,13 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.odb.hash
 	@grep -E '^(clock|utilization)' $(BUILD)/reports/6_place.rpt
 
 # Clock trees and timing repair. Stages from here on load the slow and the
-# fast corner together, so that repair sees setup and hold at once.
-STAGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+# fast corner together (STAGE_CORNERS), so that repair sees setup and hold at once.
 
 # Shift mode repairs its own hold in a second session on the same database.
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 
 $(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) $(SHIFT_SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
-        flow/lane_clock_tap.tcl flow/report_lane.tcl flow/shift_hold.tcl $(TOP_INPUTS) $(LANE_REPORT) FORCE
+        flow/shift_hold.tcl $(TOP_INPUTS) $(LANE_REPORT) $(LANE_CLOCK_SCRIPTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.odb.hash
@@ -144,8 +147,8 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
 	@cat $(BUILD)/reports/9_eco.rpt
 
 # Fill, final database and GDS
-$(BUILD)/final.odb.hash: $(BUILD)/9_eco.odb flow/setup.tcl flow/report_stage.tcl flow/report_lane.tcl flow/extract.tcl \
-        flow/finish.tcl $(TOP_INPUTS) $(LANE_REPORT) FORCE
+$(BUILD)/final.odb.hash: $(BUILD)/9_eco.odb flow/setup.tcl flow/report_stage.tcl flow/extract.tcl \
+        flow/finish.tcl $(TOP_INPUTS) $(LANE_REPORT) $(LANE_CLOCK_SCRIPTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/final.odb: $(BUILD)/final.odb.hash

@@ -1,13 +1,14 @@
 # Lane clock arrivals seen from the top
 
-# Mean clock arrival at a lane's own registers, from the routed lane's report,
-# with its clock ports driven as the top drives them
+# Mean clock arrival at a lane's own registers from its clock pin, from the
+# routed lane's view of the corner (written with the timing view)
 proc lane_register_mean {clock_pin corner} {
-    set lane_report [open $::env(LANE_DIR)/reports/final_top_driven.rpt]
+    set file $::env(LANE_DIR)/jte_lane_${corner}_arrivals.rpt
+    set lane_report [open $file]
     set text [read $lane_report]
     close $lane_report
-    if {![regexp -line "^arrival registers $clock_pin +$corner +pins +\\d+ +min +\\S+ +mean +(\\S+)" $text -> mean]} {
-        error "the lane's top-driven report has no $clock_pin arrival at $corner"
+    if {![regexp -line "^arrival registers $clock_pin +\\S+ +pins +\\d+ +min +\\S+ +mean +(\\S+)" $text -> mean]} {
+        error "$file has no register arrival on $clock_pin"
     }
     return $mean
 }
