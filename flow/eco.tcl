@@ -62,6 +62,16 @@ proc layout_state {block} {
 # margin: with one, repair also buffered long wires that met their limits.
 if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
     lassign [layout_state $block] insts_before nets_before
+    # The top's repair takes no buffer weaker than buf_4. On a run of the top
+    # from the flow of top run 7 with the lanes' new arrivals, repair_design
+    # mended two slew misses of 0.03 to 0.05 ns at SRAM data pins with a chain
+    # of buf_1 and buf_2 on the long net, timed on estimated wires; extracted,
+    # their slews were 0.84 and 0.99 ns and the path missed setup by 1.561 ns
+    # (0.715 ns after the second round). The lane keeps the full set, which
+    # met timing in lane run 16.
+    if {$design eq "jte_top"} {
+        set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+    }
     global_route -start_incremental
     if {$slew_misses > 0 || $cap_misses > 0} {
         repair_design
