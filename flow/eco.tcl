@@ -76,7 +76,16 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
     if {$slew_misses > 0 || $cap_misses > 0} {
         repair_design
     }
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    # On the same scratch run, the top's second round stopped with RSZ-0074
+    # while its setup repair resized on a net that the first round's
+    # repair_design had buffered: the incremental global route held a route
+    # to one of the net's five pins. Leaving buffering out did not avoid it.
+    # A setup repair that stops so is written to the report, and the round
+    # goes on with hold repair and routing; the extraction that follows
+    # gives the slack that is left.
+    if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message]} {
+        report_line $report "eco: setup repair stopped: [string trim $message]"
+    }
     repair_timing -hold -hold_margin 0.03
 
     # Only new and resized cells move in legalization
