@@ -394,6 +394,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0
      - 57.0%
      - Lane sign-off of run 16
+   * - jte_lane
+     - Run 17, run 16 rebuilt by ``make signoff``; sign-off
+     - final, GDS; sign-off PASS
+     - +0.063 (sign-off)
+     - 0
+     - +0.013 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.0%
+     - Lane run 17 and top run 8
    * - jte_top
      - First synthesis
      - synthesis
@@ -534,6 +544,26 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers
      - 37.8%
      - Top run 7
+   * - jte_top
+     - Scratch run from the tree, lane arrivals undriven, ECO of run 7
+     - final
+     - -0.715
+     - -0.715
+     - +0.080 (fast)
+     - 0
+     - 0 markers
+     - 37.8%
+     - Lane run 17 and top run 8
+   * - jte_top
+     - Run 8, ``make signoff``
+     - final, GDS; sign-off FAIL on the old DRC row only, then PASS
+     - +0.193 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 37.8%
+     - Lane run 17 and top run 8
 
 
 About the runs
@@ -550,4 +580,5 @@ finish.
 The records named in the last column give the tool's lines, the cause and
 the fix for each run that decided something. Lane run 16 passes sign-off
 (Lane sign-off of run 16). Top runs 3 to 5 are in their own record (Top runs
-3 to 5); the whole sign-off of top run 5 fails.
+3 to 5); the whole sign-off of top run 5 fails. Lane run 17 and top run 8
+were built by ``make signoff`` from an empty build folder.
