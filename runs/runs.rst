@@ -404,6 +404,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.0%
      - Lane run 17 and top run 8
+   * - jte_lane
+     - Scratch run from run 17's placement, clock nets across the tables buffered at the channel
+     - global route
+     - -0.006
+     - -0.006
+     - +0.068 (fast)
+     - 0
+     -
+     -
+     - Lane core_clk skew: where the 0.742 ns comes from
    * - jte_top
      - First synthesis
      - synthesis
