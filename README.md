@@ -58,7 +58,8 @@ CI (`make ci`, about 19 minutes on 4 threads).
 Open, each with its figure in signoff/pending:
 
 - Clock skew: 0.742 ns inside each lane (0.7) and 0.807 ns across the block (0.8), from clock nets
-  that detour round the lane's row of tables; the lane clock's 2.50 ns insertion is above its
+  that detour round the lane's row of tables (runs/lane_clock_skew.rst: one net south of the
+  tables that drives leaves north of them takes 0.65 ns); the lane clock's 2.50 ns insertion is above its
   1.4 ns design value, kept for shift-mode port skew. The top's own report places the lanes 0.01
   to 0.08 ns later than flat timing does (suspected cause: the lumped clock pin load of the
   lane's view, not checked).
