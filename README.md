@@ -13,7 +13,8 @@ per stage, driven by make.
 ![Placed top level with the four lane partitions](runs/jte_top_place.png)
 
 Both levels were built from an empty build folder by `make signoff` (lane run 17, top run 8; the
-layout flow of commit 0ea14be, the records of commit c017343). Both pass sign-off
+layout flow of commit 0ea14be, unchanged since: at commit b7e1e53 `make final` found every stage
+up to date). Both pass sign-off
 (`SIGNOFF PASS`): the lane partition `jte_lane`, and the top `jte_top`, which reads the lane as a
 signed-off block. The project's own clock-skew and utilization checks still fail.
 See "Closed and open" below.
@@ -64,11 +65,11 @@ Open, each with its figure in signoff/pending:
   to 0.08 ns later than flat timing does (suspected cause: the lumped clock pin load of the
   lane's view, not checked).
 - Lane utilization 57.0% against 56%; top 37.8%.
-- The top's ECO: on top run 8 its second round's setup repair stopped with RSZ-0074, which the
-  ECO reports and passes over; the slack came from the resizing done before the stop.
 - Cell counts above the plan's estimates; the locked cells figures are twice the specification's.
 
-Also open, outside signoff/pending: sign-off's mutant check passes (lane 86.7% of its draw caught,
+Also open, outside signoff/pending: on top run 8 the ECO's second round stopped its setup repair
+with RSZ-0074, which the ECO reports and passes over, so the top's slack comes from the resizing
+done before the stop. Sign-off's mutant check passes (lane 86.7% of its draw caught,
 top 96.7%), but it names survivors, such as `u_rx.rptr_gray` and `u_regs.rb_wdata` never reset in
 the lane and `u_deskew.lead_phase` at the top, that want bench tests of their own.
 
