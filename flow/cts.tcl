@@ -5,6 +5,75 @@ source flow/report_stage.tcl
 load_stage $build_dir/6_place.odb
 set report $build_dir/reports/7_cts.rpt
 
+# Clone each clock gate whose registers lie on both sides of the lane's row
+# of tables
+# Metal2 to Metal4 cannot cross a table, so a gated-clock net that reaches
+# across the row is routed round it, through the channel between the tables
+# or the strip east of them, while the tree builder counts it straight. In
+# lane run 17 one such net (clkbuf_3_7_0 of the stimulus gate, south of the
+# tables, driving five leaf buffers north of them) took 0.65 ns and set the
+# top of the lane's 0.742 ns core_clk spread. A clone of the gate, on the
+# far side and with the same enable, test enable and clock, drives the
+# registers there, so that each gated tree stays on one side; the ungated
+# tree comes in from the core_clk pin at the north edge and reaches both
+# sides anyway. Equivalence takes cloned clock gates as enables.
+if {$design eq "jte_lane"} {
+    set block [ord::get_db_block]
+    set table_y0 {}
+    set table_y1 {}
+    foreach table [insts_of RM_IHPSG13_1P_*] {
+        set box [$table getBBox]
+        lappend table_y0 [ord::dbu_to_microns [$box yMin]]
+        lappend table_y1 [ord::dbu_to_microns [$box yMax]]
+    }
+    set table_y0 [tcl::mathfunc::min {*}$table_y0]
+    set table_y1 [tcl::mathfunc::max {*}$table_y1]
+    puts [format "cts: row of tables from y %.1f to %.1f um" $table_y0 $table_y1]
+    set cloned 0
+    foreach gate [insts_of sg13g2_slgcp_*] {
+        set gclk [[$gate findITerm GCLK] getNet]
+        lassign [$gate getLocation] gate_x gate_y
+        set gate_north [expr {[ord::dbu_to_microns $gate_y] > $table_y1}]
+        set far {}
+        set far_x 0
+        set far_y 0
+        foreach iterm [$gclk getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set y_um [ord::dbu_to_microns $y]
+            if {($gate_north && $y_um < $table_y0) || (!$gate_north && $y_um > $table_y1)} {
+                lappend far $iterm
+                set far_x [expr {$far_x + $x}]
+                set far_y [expr {$far_y + $y}]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set side [expr {$gate_north ? "south" : "north"}]
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$side"]
+        foreach pin {GATE CLK SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block "[$gclk getName]_$side"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        set count [llength $far]
+        $clone setLocation [expr {int($far_x / $count)}] [expr {int($far_y / $count)}]
+        $clone setPlacementStatus PLACED
+        puts "cts: [$gate getName] cloned as [$clone getName] for its $count registers $side of the tables"
+        incr cloned
+    }
+    puts "cts: $cloned clock gates cloned"
+    detailed_placement
+}
+
 # Build every tree
 # Liberty's fanout limit of 8 holds for clock buffers too, so no leaf cluster
 # has more than 8 sinks. The trees carry no non-default rule, because timing
