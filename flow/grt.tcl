@@ -93,6 +93,59 @@ if {$design eq "jte_lane"} {
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 }
 
+# Buffer slow drivers on failing paths
+# Setup repair can leave a small gate on a long detour round the tables: in
+# a lane run a nor3_2 north of the tables drove 0.15 pF to a wire buffer at
+# the south end of the strip east of them (1.51 ns slew, 1.19 ns of stage
+# delay), and five rounds left that path at -0.482 ns. A buf_8 beside the
+# driver took it to -0.068 ns. Each logic gate whose output slew on a
+# failing path exceeds 1 ns therefore gets one, driving all its loads.
+proc buffer_slow_drivers {} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port]} {
+                break
+            }
+            set cell [get_property [$pin instance] ref_name]
+            if {[string match sg13g2_*df* $cell]} {
+                break
+            }
+            if {![$pin is_driver] || [string match sg13g2_buf_* $cell]} {
+                continue
+            }
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > 1.0} {
+                dict set drivers [get_full_name $pin] $slew
+            }
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        return
+    }
+    # The legalizer must have run in the session before insert_buffer places
+    # a cell, which otherwise stops in Opendp::pointOffMacro.
+    detailed_placement
+    dict for {name slew} $drivers {
+        set pin [get_pins $name]
+        set loads {}
+        foreach load [get_pins -of_objects [$pin net] -filter "direction==input"] {
+            lappend loads [get_full_name $load]
+        }
+        if {[llength [get_ports -quiet -of_objects [$pin net]]] > 0 || [llength $loads] == 0} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name slow_driver_$::slow_driver_count -net_name slow_driver_$::slow_driver_count
+        puts [format "grt: %s (%.2f ns slew) buffered" $name $slew]
+        incr ::slow_driver_count
+    }
+}
+set slow_driver_count 0
+
 # Route and repair timing on the routed wires
 # Repair cells are routed incrementally. When the incremental router stops,
 # as it did once on a lane with a wrapped edge count ("GRT-0229 Vertical
@@ -126,6 +179,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     set last_setup $setup
     global_route -start_incremental
+    buffer_slow_drivers
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
     repair_timing -hold -hold_margin 0.06
