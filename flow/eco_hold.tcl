@@ -1,4 +1,9 @@
-# Delay cells for hold misses that timing repair leaves (top only)
+# Delay cells for hold misses that timing repair leaves
+
+# The lane runs this step in shift mode, which its timing repair does not
+# see after the clock tree: lane run 18 missed shift hold at the fast corner
+# by 0.030 ns from scan_in[2] to u_rx.serdes_word[6]/SCD in sign-off's
+# extraction.
 
 # At the top, the ports in front of lane pins keep no buffer. On top run 5
 # the second ECO round saw hold -0.138 ns at u_lane0/scan_in[2] on the
@@ -103,6 +108,26 @@ if {[llength $added] > 0} {
     # them the first delay cell's net stayed open (top run 5).
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Repair antennas on the new wires
+    # In lane run 18 the route of the first shift-mode delay cell left one
+    # antenna violation.
+    for {set round 1} {$round <= 3} {incr round} {
+        check_antennas
+        set violations [ant::antenna_violation_count]
+        puts "eco: antenna round $round, $violations violations"
+        if {$violations == 0} {
+            break
+        }
+        if {$round == 1} {
+            repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        } else {
+            repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -jumper_only
+        }
+        detailed_placement
+        global_connect
+        detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
     set markers 0
     if {[file exists $build_dir/reports/9_eco_drc.rpt]} {
         set drc [open $build_dir/reports/9_eco_drc.rpt]

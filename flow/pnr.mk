@@ -129,12 +129,14 @@ $(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
 	$(call openroad_run,flow/drt.tcl,9_drt,CORNERS="$(STAGE_CORNERS)")
 	@grep -E '^(router markers|antenna|slack setup|slack hold)' $(BUILD)/reports/9_drt.rpt
 
-# Repair of the last timing misses on the extracted detailed route. The top
-# adds delay cells where hold still misses in front of a lane pin.
-ECO_HOLD := $(if $(filter jte_top,$(LEVEL)),flow/eco_hold.tcl)
+# Repair of the last timing misses on the extracted detailed route. Delay
+# cells then go where hold still misses: in front of a lane pin at the top,
+# and in shift mode in the lane, whose timing repair sees func mode only.
+ECO_HOLD := flow/eco_hold.tcl
+ECO_HOLD_SDC := $(if $(filter jte_lane,$(LEVEL)),$(SHIFT_SDC),$(SDC))
 # Repair of the last timing misses on the extracted detailed route
 $(BUILD)/9_eco.odb.hash: $(BUILD)/9_drt.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/extract.tcl \
-        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) $(ECO_HOLD) FORCE
+        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) $(ECO_HOLD) $(ECO_HOLD_SDC) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
@@ -142,8 +144,8 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
 	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_drt)
 	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
 	$(call openroad_run,flow/eco.tcl,9_eco_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
-	$(if $(ECO_HOLD),$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_3,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco))
-	$(if $(ECO_HOLD),$(call openroad_run,flow/eco_hold.tcl,9_eco_hold,CORNERS="$(STAGE_CORNERS)"))
+	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_3,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
+	$(call openroad_run,flow/eco_hold.tcl,9_eco_hold,CORNERS="$(STAGE_CORNERS)" SDC=$(ECO_HOLD_SDC))
 	@cat $(BUILD)/reports/9_eco.rpt
 
 # Fill, final database and GDS
