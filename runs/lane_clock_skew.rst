@@ -59,3 +59,10 @@ remedy was dropped and is not in the flow. What remains to try: a tree that
 treats the far side of the row as its own region, with its branch buffered
 in the channel and balanced as one, or the row of tables moved to the north
 edge so that no register lies beyond it.
+
+The flow now takes a third remedy, recorded with its figures in Lane runs 18
+and 19: each clock gate whose registers lie on both sides of the row gets a
+clone on the far side, so that no gated tree crosses the tables. The final
+report of lane run 18 gives a spread of 0.465 ns::
+
+    final.rpt:  arrival registers core_clk  slow_1p08V_125C  pins  3278  min  1.871  mean  2.000  max  2.337  spread  0.465 ns

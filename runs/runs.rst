@@ -414,6 +414,36 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      -
      -
      - Lane core_clk skew: where the 0.742 ns comes from
+   * - jte_lane
+     - Scratch run from run 17's placement, clock gates cloned
+     - global route; detailed route refused
+     - -0.482
+     - -6.306
+     - +0.065 (fast)
+     - 0
+     -
+     -
+     - Lane runs 18 and 19
+   * - jte_lane
+     - Run 18, from run 17's placement, clock gates cloned, slow drivers buffered at global route; sign-off
+     - final, GDS; sign-off FAIL (shift hold)
+     - +0.149
+     - 0
+     - +0.040 (fast); -0.030 in sign-off (shift, fast)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.2%
+     - Lane runs 18 and 19
+   * - jte_lane
+     - Run 19, run 18 with the shift-mode delay-cell step; sign-off
+     - final, GDS; sign-off PASS
+     - +0.156 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.2%
+     - Lane runs 18 and 19
    * - jte_top
      - First synthesis
      - synthesis
@@ -574,6 +604,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 37.8%
      - Lane run 17 and top run 8
+   * - jte_top
+     - Run 9, on the views of lane run 19; sign-off
+     - final, GDS; sign-off PASS
+     - +0.615 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 37.9%
+     - Top run 9
 
 
 About the runs
@@ -591,4 +631,6 @@ The records named in the last column give the tool's lines, the cause and
 the fix for each run that decided something. Lane run 16 passes sign-off
 (Lane sign-off of run 16). Top runs 3 to 5 are in their own record (Top runs
 3 to 5); the whole sign-off of top run 5 fails. Lane run 17 and top run 8
-were built by ``make signoff`` from an empty build folder.
+were built by ``make signoff`` from an empty build folder. Lane run 19 was built
+by ``make final`` from the placed database of lane run 17, and top run 9 from
+the top's synthesis of top run 8.

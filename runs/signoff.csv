@@ -14,16 +14,16 @@ jte_lane,synth_cells,23240
 jte_lane,timed_endpoints,17623
 jte_lane,wire_length_um,1.61876e+06
 jte_top,bench_lane_gbps,10.71
-jte_top,cell_area_um2,392420
+jte_top,cell_area_um2,392919
 jte_top,core_area_um2,6.35324e+06
 jte_top,die_area_um2,6.51021e+06
 jte_top,excepted_endpoints,644
 jte_top,exceptions,11
-jte_top,hold_slack_ns,0.038091
+jte_top,hold_slack_ns,0.014839
 jte_top,max_delays_ns,6
 jte_top,period_ns,7.272
-jte_top,power_mw,162.589
-jte_top,setup_slack_ns,0.193377
+jte_top,power_mw,162.75
+jte_top,setup_slack_ns,0.615247
 jte_top,synth_cells,15583
 jte_top,timed_endpoints,15185
-jte_top,wire_length_um,2.27471e+06
+jte_top,wire_length_um,2.26272e+06
