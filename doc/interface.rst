@@ -438,7 +438,14 @@ other                                none                                     st
 
 A write to a capture buffer is answered with status 2 and changes nothing.
 A lane access that gets no ``reg_rvalid`` within 256 core cycles is answered
-with status 4, and a late answer from that lane is ignored.
+with status 4, and the lane is then marked as owing a reply. The late reply
+is dropped when it arrives, and it clears the mark. An access to a lane that
+owes a reply is not passed to the lane until the mark clears, since the lane
+ignores requests until it has answered. The 256 cycles count from the take,
+so such an access is answered with its own data and status 0 if the late
+reply and its own reply both arrive in time, and with status 4 otherwise. A
+late reply is never returned as the answer of a later access, and accesses
+to the other lanes are not delayed by the mark.
 
 Lane-local addresses.
 

@@ -833,8 +833,11 @@ Request executor
 The executor decodes the 16-bit word address of a request. A lane access
 drives ``reg_valid`` for one cycle and waits for ``reg_rvalid``. A lane answers
 within 2 to 64 core cycles. If no answer comes within 256 cycles, the reply
-has status "no answer from the lane" and a late answer is ignored. Only one
-request is in the top at a time.
+has status "no answer from the lane", and a flag of that lane (``owed``)
+records that a reply is still due. The executor drops the late reply when it
+arrives and clears the flag, and it holds a later access to that lane, unissued,
+until the flag is clear, so a late reply can never complete a later access.
+Only one request is in the top at a time.
 
 ========================================= ==============================================
 Access                                    Core cycles from take to acknowledge

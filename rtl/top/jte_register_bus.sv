@@ -75,6 +75,9 @@ module jte_register_bus (
 
     logic            top_pending;
     logic [7:0]      timer;
+    logic [3:0]      owed;
+    logic            issued;
+    logic            issue_lane;
     logic [3:0]      rvalid_port;
     logic [31:0]     rdata_port;
 
@@ -162,9 +165,11 @@ module jte_register_bus (
                 end
 
                 TARGET_LANE: begin
-                    finish = rvalid_port[take_lane] | (timer == 8'hFF);
+                    // A reply counts only once this access has been issued, and the lane is
+                    // never issued an access while it still owes the reply of a timed-out one.
+                    finish = (issued & rvalid_port[take_lane]) | (timer == 8'hFF);
                     finish_data = {32'd0, rdata_port};
-                    if (!rvalid_port[take_lane]) begin
+                    if (!(issued & rvalid_port[take_lane])) begin
                         finish_data = '0;
                         finish_status = STATUS_NO_ANSWER;
                     end
@@ -192,6 +197,7 @@ module jte_register_bus (
             acknowledge <= 1'b0;
             top_pending <= 1'b0;
             timer <= '0;
+            issued <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -201,6 +207,7 @@ module jte_register_bus (
                 end
 
                 DECODE: begin
+                    issued <= 1'b0;
                     if (take_address[15:10] == 6'd0) begin
                         case (take_address[9:8])
                             2'd0: target <= TARGET_TOP;
@@ -218,6 +225,7 @@ module jte_register_bus (
                 ISSUE: begin
                     top_pending <= 1'b1;
                     timer <= '0;
+                    issued <= issue_lane;
                     if (finish) begin
                         state <= DONE;
                     end else begin
@@ -228,6 +236,9 @@ module jte_register_bus (
                 WAIT: begin
                     top_pending <= 1'b0;
                     timer <= timer + 8'd1;
+                    if (issue_lane) begin
+                        issued <= 1'b1;
+                    end
                     if (finish) begin
                         state <= DONE;
                     end
@@ -293,6 +304,29 @@ module jte_register_bus (
     assign capture_buffer = take_address[8];
     assign capture_address = take_address[7:0];
 
+    // Replies owed by the lanes
+    // An access that times out leaves its lane owing a reply. Until that reply has arrived and been
+    // dropped, the lane is busy and would ignore a new request, so an access to it waits, without
+    // issuing, for the reply or for its own timeout. A reply that arrives while its lane owes one
+    // is always the owed one, since nothing was issued to the lane since.
+    assign issue_lane = target == TARGET_LANE && !issued && !owed[take_lane]
+                        && (state == ISSUE || (state == WAIT && !finish));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            owed <= '0;
+        end else begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (owed[lane] && rvalid_port[lane]) begin
+                    owed[lane] <= 1'b0;
+                end
+            end
+            if (state == WAIT && target == TARGET_LANE && finish && issued && !rvalid_port[take_lane]) begin
+                owed[take_lane] <= 1'b1;
+            end
+        end
+    end
+
     // drive the lane register ports
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -301,8 +335,8 @@ module jte_register_bus (
             lane_address <= '0;
             lane_wdata <= '0;
         end else begin
-            lane_valid <= (state == ISSUE && target == TARGET_LANE) ? (4'b0001 << take_lane) : 4'b0000;
-            if (state == ISSUE && target == TARGET_LANE) begin
+            lane_valid <= issue_lane ? (4'b0001 << take_lane) : 4'b0000;
+            if (issue_lane) begin
                 lane_write <= take_write;
                 lane_address <= take_address[9:0];
                 lane_wdata <= take_data;
