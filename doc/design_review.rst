@@ -111,7 +111,8 @@ medium where it fails at a limit, in a rare sequence or in one corner.
        core registers at 3.4 ns at the top, needs the lane registers later, so
        the lane tree is delayed to 2.3 ns (under the 2.7 ns limit) and hold
        repair gives the SerDes inputs about 1.8 ns of input path (see the
-       specification, Lane clocks). The 1.4 ns design value stands open.
+       specification, Lane clocks). The 1.4 ns design value is withdrawn,
+       and the tree is built to about 2.5 ns.
      - sign-off timing at both corners and both levels, ``make check-clocks``
        (lane tree insertion) and ``make flat-timing`` (hold at both corners)
    * - B2

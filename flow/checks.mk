@@ -55,8 +55,9 @@ flat-timing: check-views
 
 # Utilization of each placed level
 check-utilization:
+	@mkdir -p $(CHECKS_DIR)/utilization
 	@status=0; for level in jte_lane jte_top; do \
-	    if ! $(call CHECK_ENV,$${level}) DAMAGE=$(DAMAGE) openroad -no_init -exit scripts/utilization.tcl 2>&1 \
+	    if ! $(call CHECK_ENV,$${level}) DAMAGE=$(DAMAGE) OUTLINE_FILE=$(CHECKS_DIR)/utilization/jte_lane_outline.txt openroad -no_init -exit scripts/utilization.tcl 2>&1 \
 	        | grep -v -e '^\[INFO' -e '^OpenROAD' -e 'Features' -e 'licensed'; then status=1; fi; \
 	done; exit $$status
 

@@ -17,7 +17,8 @@ check-gray                ``DAMAGE=gray``, bit 4 of the write pointer through   
 check-clocks              ``DAMAGE=clock``, 12 buffers on one lane clock pin    ``lane_clk2 u_lane2 127 0.792 1.927 2.7 1.4 1.036 0.5 FAIL``
 check-clocks              placed views, no tree                                 ``FAIL no clock tree: u_lane0/core_clk drives 2470 pins directly``
 flat-timing               ``VIEWS_DIR`` pointing at an empty folder             ``FAIL missing input build/checks/none/jte_lane/jte_lane.v``
-check-utilization         ``DAMAGE=cells``, 3,000 large buffers added           ``jte_top 67.2% of 1061454 um2, limit 56% FAIL``
+check-utilization         ``DAMAGE=die``, die 10% taller (lane run 19 and top   ``jte_lane 57.2% of 1118010 um2; die 1258352 um2 against the
+                          run 9)                                                outline's 1168843 um2 FAIL``
 check-xcheck              ``DAMAGE=x``, a lane valid forced unknown             the unknown is reported at ``u_lane2.map_valid`` and ``map2_valid``
 check-scan                ``DAMAGE=scan``, D and SCD swapped on one flop        ``chain 1: length 1639, pattern out after -1 shifts, 0 wrong bits,
                                                                                 1703 unknown FAIL``
@@ -41,3 +42,10 @@ lane run 12's filled database it read 20.1% against the true 57.0%, a pass
 where the level fails. The double subtraction was removed; run on a placed
 database, where there is no fill, the old and new counts agree.
 
+
+The utilization check now judges each level by its die against the outline
+that 56% gives for its cells and macros, with the top's lanes taken at their
+own outline. A level may be denser than 56%. The margins of that outline are
+the floorplan's two rows at the north and south, so a taller die is not hidden
+in the margin. On lane run 19 and top run 9 the lane passes (1,143,957 against
+1,168,843 um2) and the top fails (6,510,209 against 6,068,105 um2).

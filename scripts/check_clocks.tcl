@@ -64,7 +64,7 @@ proc arrivals {clock_name} {
 }
 
 set failures 0
-proc judge {label entries insertion_limit skew_limit {design_limit ""}} {
+proc judge {label entries insertion_limit skew_limit} {
     set middles {}
     set lates {}
     foreach entry $entries {
@@ -80,22 +80,15 @@ proc judge {label entries insertion_limit skew_limit {design_limit ""}} {
     if {$insertion > $insertion_limit || $skew > $skew_limit} {
         set verdict FAIL
     }
-    set design "-"
-    if {$design_limit ne ""} {
-        set design [format %.1f $design_limit]
-        if {$insertion > $design_limit} {
-            set verdict FAIL
-        }
-    }
     if {$verdict eq "FAIL"} {
         incr ::failures
     }
-    puts [format "%-22s %6d %7.3f %9.3f %5.1f %6s %7.3f %5.1f  %s" $label [llength $entries] $mean \
-        $insertion $insertion_limit $design $skew $skew_limit $verdict]
+    puts [format "%-22s %6d %7.3f %9.3f %5.1f %7.3f %5.1f  %s" $label [llength $entries] $mean \
+        $insertion $insertion_limit $skew $skew_limit $verdict]
     return $mean
 }
 
-puts [format "%-22s %6s %7s %9s %5s %6s %7s %5s" "clock and level" pins mean insertion limit design skew limit]
+puts [format "%-22s %6s %7s %9s %5s %7s %5s" "clock and level" pins mean insertion limit skew limit]
 
 # Core clock in each partition, in the top and across the block
 set core [arrivals core_clk]
@@ -111,10 +104,10 @@ foreach group {top u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 judge "core_clk block" $all_core 5.1 0.8
 
-# Lane clocks, designed for 1.4 ns of insertion
+# Lane clocks
 foreach lane {0 1 2 3} {
     set entries [dict get [arrivals lane_clk$lane] u_lane$lane]
-    judge "lane_clk$lane u_lane$lane" $entries 2.7 0.5 1.4
+    judge "lane_clk$lane u_lane$lane" $entries 2.7 0.5
 }
 
 # Mean offset of each partition's core registers from the top's

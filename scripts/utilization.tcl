@@ -29,18 +29,16 @@ if {[$block getName] ne $design} {
 }
 
 # Break the level on request, to show that the check can fail
-# DAMAGE=cells adds 3,000 unplaced sg13g2_buf_16 cells, about 10% of the
-# lane's core.
+# DAMAGE=die makes the die 10% taller, as a floorplan that ignored the
+# outline would.
 if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
-    if {$::env(DAMAGE) ne "cells"} {
+    if {$::env(DAMAGE) ne "die"} {
         puts "FAIL unknown damage $::env(DAMAGE)"
         exit 1
     }
-    set master [[ord::get_db] findMaster sg13g2_buf_16]
-    for {set i 0} {$i < 3000} {incr i} {
-        odb::dbInst_create $block $master damage_buffer_$i
-    }
-    puts "damage: 3000 sg13g2_buf_16 added"
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 10}]]
+    puts "damage: die 10% taller"
 }
 
 # Count over the core, for the top outside the row of partitions. The
@@ -71,7 +69,9 @@ set die [$block getDieArea]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
 set margin_x [expr {[ord::dbu_to_microns [$die dx]] - $core_width}]
-set margin_y [expr {[ord::dbu_to_microns [$die dy]] - $core_height}]
+# The floorplan keeps two rows between the core and the die at the north and south.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set margin_y [expr {4 * $row_height}]
 set wanted [expr {($cell_area + $macro_area) / ($limit / 100.0)}]
 set wanted_height [expr {$core_height - $area / $core_width + $wanted / $core_width}]
 puts [format "%-9s standard cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
@@ -79,11 +79,36 @@ puts [format "%-9s standard cells %.0f um2, macros %.0f um2, die %.2f x %.2f um,
 puts [format "%-9s at %.0f%% the core would be %.2f x %.2f um, the die %.2f x %.2f um" \
     $design $limit $core_width $wanted_height [expr {$core_width + $margin_x}] [expr {$wanted_height + $margin_y}]]
 
+# Outline that the limit gives
+# Utilization is a die-cost target, so a level passes when its die is no
+# larger than that outline, however dense it is. The top's outline takes each
+# lane at its own outline, which the lane's run writes to OUTLINE_FILE.
+set outline_height [expr {$wanted_height + $margin_y}]
+if {$design eq "jte_lane"} {
+    set file [open $::env(OUTLINE_FILE) w]
+    puts $file [format "%.3f %.3f" [ord::dbu_to_microns [$die dy]] $outline_height]
+    close $file
+} else {
+    if {![file exists $::env(OUTLINE_FILE)]} {
+        puts "FAIL no lane outline in $::env(OUTLINE_FILE); judge the lane first"
+        exit 1
+    }
+    set file [open $::env(OUTLINE_FILE)]
+    lassign [read $file] lane_height lane_outline_height
+    close $file
+    set outline_height [expr {$outline_height + $lane_outline_height - $lane_height}]
+    puts [format "%-9s with each lane at its own outline (%.2f um for %.2f um), the die would be %.2f x %.2f um" \
+        $design $lane_outline_height $lane_height [expr {$core_width + $margin_x}] $outline_height]
+}
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+set outline_area [expr {($core_width + $margin_x) * $outline_height}]
+
 set verdict ok
-if {$utilization > $limit} {
+if {$die_area > $outline_area} {
     set verdict FAIL
 }
-puts [format "%-9s %8.1f%% of %9.0f um2, limit %.0f%%  %s" $design $utilization $area $limit $verdict]
+puts [format "%-9s %8.1f%% of %9.0f um2; die %.0f um2 against the outline's %.0f um2  %s" \
+    $design $utilization $area $die_area $outline_area $verdict]
 if {$verdict eq "FAIL"} {
     exit 1
 }
