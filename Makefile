@@ -46,6 +46,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.v.hash
 # Floorplan, scan, power grid and placement
 include flow/pnr.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Continuous integration
 # Mutants join the bench checks from the first landing whose testbench passes,
