@@ -2,99 +2,124 @@
 Clock-domain crossing plan
 ###########################
 
-Stevia-JTE has six functional clocks that are asynchronous to each other:
-``core_clk``, the four lane clocks and ``ring_clk``. Every signal that passes
-between them goes through one of four schemes:
+Stevia-JTE has six functional clocks, all asynchronous to each other:
+``core_clk``, the four lane clocks and ``ring_clk``. Inside a partition the
+lane clock is called ``lane_clk``. Every signal that passes between two of
+them uses one of five schemes:
 
-* a two-flop synchronizer (``jte_sync``) on every bit of a Gray-coded bus or a
-  single flag,
+* a two-flop synchronizer (``jte_sync``) on every bit of a Gray-coded bus or
+  on a single flag or toggle,
 * a reset synchronizer (``jte_reset_sync``), asserted asynchronously and
   released on the second edge of the receiving clock,
-* data held stable and qualified by a synchronized flag or pointer,
+* data held stable and qualified by a synchronized flag,
 * data through the two-port elastic SRAM, qualified by the synchronized write
-  pointer.
+  pointer,
+* a constant, which is not a crossing in the logic but which the top sees
+  without a clock.
 
-Nothing else crosses. In shift mode all clocks are one test clock and no
-chain crosses a domain.
+Every signal between the top and a partition is on ``core_clk``, apart from
+the raw resets and the lane clock, which only pass through the top. In shift
+mode one test clock drives every clock pin, and no scan chain crosses a
+domain or a level.
+
+This plan covers the hand-off of lane run 19 and top run 9. The figures in
+the tables come from those runs and will be refreshed with the release build.
 
 
 Crossings in each lane
 ======================
 
-Each lane partition has the following crossings between its ``lane_clk`` and
-``core_clk``. The launch registers and synchronizer instances are in
-``u_rx``.
+The crossings lie between ``lane_clk`` and ``core_clk`` in the receive path
+``u_rx`` and at the lane's two raw reset pins. Instance names are relative to
+``jte_lane``. The constraints are in ``constraints/jte_lane_crossings.sdc``,
+which both modes read, and the section names below are its comment headings.
+Each bound there is ``set_max_delay 6.0 -ignore_clock_latency`` from the
+launch register to the first receiving flop, with ``set_false_path -hold`` on
+the same paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 8 10 21 21 23
+   :widths: 13 16 16 15 16 24
 
    * - Crossing
-     - Width
-     - Direction
-     - Launch
-     - Receiver
+     - From
+     - To
      - Scheme
-   * - write pointer
-     - 9
-     - lane to core
-     - ``wptr_gray``
-     - ``u_sync_wptr``
-     - Gray code, two flops per bit
-   * - read pointer
-     - 9
-     - core to lane
-     - ``rptr_gray``
-     - ``u_sync_rptr``
-     - Gray code, two flops per bit
-   * - word counter
-     - 16
-     - lane to core
-     - ``words_gray``
-     - ``u_sync_words``
-     - Gray code, two flops per bit
-   * - interpolator phase
-     - 7
-     - lane to core
-     - ``phase_gray``
-     - ``u_sync_phase``
-     - Gray code, two flops per bit
-   * - dropped words
-     - 1
-     - lane to core
-     - ``overflow_toggle``
-     - ``u_sync_overflow``
-     - toggle, two flops
-   * - elastic data
-     - 32
-     - lane to core
-     - ``u_elastic`` port A
-     - ``u_elastic`` port B
-     - SRAM, qualified by the write pointer
+     - Constraint
+     - Why it is safe
+   * - write pointer, 9 bits
+     - ``u_rx.wptr_gray``, lane_clk
+     - ``u_rx.u_sync_wptr``, core_clk
+     - Gray code, ``jte_sync`` on each bit
+     - bound and hold cut, "Gray buses, lane to core"
+     - The pointer moves one step per lane edge, so one bit changes. The bits
+       arrive within 1.0 ns of each other, so the core samples either the old
+       or the new code.
+   * - word counter, 16 bits
+     - ``u_rx.words_gray``, lane_clk
+     - ``u_rx.u_sync_words``, core_clk
+     - Gray code, ``jte_sync`` on each bit
+     - bound and hold cut, "Gray buses, lane to core"
+     - As the write pointer. The counter steps on every lane edge while the
+       lane is out of reset.
+   * - interpolator phase, 7 bits
+     - ``u_rx.phase_gray``, lane_clk
+     - ``u_rx.u_sync_phase``, core_clk
+     - Gray code, ``jte_sync`` on each bit
+     - bound and hold cut, "Gray buses, lane to core"
+     - The register only copies ``serdes_phase``. It is safe because the SerDes
+       moves the phase by at most one step per ``lane_clk``, which is a rule
+       for the chip (see the integration notes).
+   * - read pointer, 9 bits
+     - ``u_rx.rptr_gray``, core_clk
+     - ``u_rx.u_sync_rptr``, lane_clk
+     - Gray code, ``jte_sync`` on each bit
+     - bound and hold cut, "Gray read pointer, core to lane"
+     - The pointer moves one step per read. The lane's view lags, so the
+       buffer's fill is over-estimated and never under-estimated.
+   * - dropped words, 1 bit
+     - ``u_rx.overflow_toggle``, lane_clk
+     - ``u_rx.u_sync_overflow``, core_clk
+     - toggle, ``jte_sync``
+     - bound and hold cut, "Overflow toggle, lane to core"
+     - The toggle changes at most once per lane cycle (at least 11.95 ns), so
+       every level lasts longer than a core cycle (7.272 ns) and no flip is
+       missed.
+   * - elastic data, 32 bits
+     - ``u_rx.u_elastic`` port A, lane_clk
+     - ``u_rx.u_elastic`` port B, core_clk
+     - two-port SRAM, qualified by the write pointer
+     - none needed, since no arc of the SRAM's timing view joins the two
+       ports
+     - The core reads an address only once its synchronized write pointer
+       shows the word, at least three core cycles (21.8 ns) after the write
+       edge. The lane writes an address again only after its view of the read
+       pointer has passed it. The two ports never meet on one address.
    * - restart from the core
-     - 1
-     - core to lane
-     - restarting flag
-     - ``u_reset_from_core``
-     - reset synchronizer
+     - ``u_rx.restarting``, core_clk
+     - ``u_rx.u_reset_from_core``, lane_clk
+     - ``jte_reset_sync``
+     - bound and hold cut, "Restart resets between the sides"
+     - Assertion reaches the write side at once, with no lane clock needed.
+       Release passes two lane flops.
    * - restart from the lane
-     - 1
-     - lane to core
-     - synchronized lane reset
-     - ``u_reset_from_lane``
-     - reset synchronizer
+     - ``u_lane_reset.stage2``, lane_clk
+     - ``u_rx.u_reset_from_lane``, core_clk
+     - ``jte_reset_sync``
+     - bound and hold cut, "Restart resets between the sides"
+     - As the restart from the core, in the other direction.
    * - raw lane reset
-     - 1
-     - pin to lane
-     - ``lane_rst_n``
-     - ``u_lane_reset``
-     - reset synchronizer
+     - ``lane_rst_n`` pin, asynchronous
+     - ``u_lane_reset``, lane_clk
+     - ``jte_reset_sync``
+     - bound from the pin and hold cut, "Raw resets"
+     - Asynchronous assertion, release on the second lane edge.
    * - raw core reset
-     - 1
-     - pin to core
-     - ``core_rst_n``
-     - ``u_core_reset``
-     - reset synchronizer
+     - ``core_rst_n`` pin, asynchronous
+     - ``u_core_reset``, core_clk
+     - ``jte_reset_sync``
+     - bound from the pin and hold cut, "Raw resets"
+     - Asynchronous assertion, release on the second core edge.
 
 No lane-stopped flag crosses from the lane. Stop detection runs in the core
 domain on the synchronized word counter, so it works while the lane clock is
@@ -104,168 +129,312 @@ Gray buses
 ----------
 
 Each Gray launch register drives its synchronizer with no logic between.
-The write pointer and the word counter step by one on a lane edge, and the
-read pointer by one on a core edge, so each changes in exactly one bit.
-``phase_gray`` is loaded from the port register of ``serdes_phase``, which the
-CDR moves by at most one step per ``lane_clk``. After the second flop, each
-bus is converted to binary in one register, so a value is in use three
-receiving cycles after the launching edge.
+After the second flop each bus is converted to binary in one register, so a
+value is in use three receiving cycles after the launching edge.
 
-A reset clears a Gray bus in more than one bit at once. A lane reset clears
+A reset changes a Gray bus in more than one bit at once. A lane reset clears
 the launch registers and, through the restart, every core-side synchronizer
-at the same moment, so nothing stale is compared. When the core starts a
+at the same moment, so no stale value is compared. When the core starts a
 restart, ``wptr_gray`` jumps to zero while the core's synchronizer is still
 running. The core ignores that synchronizer for the eight cycles of its
 restart timer, which covers the jump.
 
-Toggle and SRAM data
---------------------
-
-Each dropped word flips ``overflow_toggle``, and the core counts every flip
-that it sees. A lane cycle (at least 11.95 ns) is longer than a core cycle, so
-every level lasts at least one core cycle and no flip is missed.
-
-A word is written to ``u_elastic`` on the same lane edge that advances the
-write pointer. The core reads that address only after its synchronized view of
-the pointer shows the word, at least three core cycles (21.8 ns) after the
-write edge, which is more than the SRAM's write cycle of one lane period. The
-lane writes an address again only after its own view of the read pointer has
-moved past it, at least two lane cycles after the read. The two ports
-therefore never meet on one address.
-
 Restart handshake
 -----------------
 
-The restart uses two reset synchronizers as a handshake. The core holds the
-write side in reset through ``u_reset_from_core`` for as long as it restarts,
-and the lane's synchronized reset asserts the core's read reset through
-``u_reset_from_lane``. Each entry into restart reaches the other domain at
-once, with no clock needed there, and each release passes two flops of the
-receiving clock. The restart ends only after the core has seen the word
-counter move, so both clocks are known to run. In test mode both synchronizers
-pass their input straight through.
+The restart uses the two reset synchronizers as a handshake. The core holds
+the write side in reset through ``u_reset_from_core`` for as long as it
+restarts, and the lane's synchronized reset asserts the core's read reset
+through ``u_reset_from_lane``. Each entry into restart reaches the other
+domain at once, and each release passes two flops of the receiving clock.
+The restart ends only after the core has seen the word counter move, so both
+clocks are known to run. In test mode both synchronizers pass their input
+straight through. The sequence is given in the specification, under
+"Restart".
 
 
 Crossings in the top
 ====================
 
-The top's own crossings are between ``ring_clk`` and ``core_clk``, in the ring
-node ``u_ring``. Every lane signal that the top uses is already in the core
-domain.
+The top's own crossings lie between ``ring_clk`` and ``core_clk`` in the ring
+node ``u_ring`` and the request executor ``u_bus``. The constraints are in
+``constraints/jte_top_crossings.sdc``, which both modes read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 12 56
+   :widths: 13 16 16 15 16 24
 
    * - Crossing
-     - Width
-     - Direction
+     - From
+     - To
      - Scheme
+     - Constraint
+     - Why it is safe
    * - request flag
-     - 1
-     - ring to core
-     - two flops
+     - ``request``, ring_clk
+     - ``u_bus.u_sync_request``, core_clk
+     - ``jte_sync``
+     - bound and hold cut, "Ring request, ring to core"
+     - Four-phase handshake on two levels. Each level stays until the other
+       side has answered it, or for 128 ring cycles when the core is in
+       reset, so the receiving side never misses a change.
    * - acknowledge flag
-     - 1
-     - core to ring
-     - two flops
+     - ``acknowledge``, core_clk
+     - ``u_ring.u_sync_acknowledge``, ring_clk
+     - ``jte_sync``
+     - bound and hold cut, "Core reply, core to ring"
+     - As the request flag.
    * - core ready
-     - 1
-     - core to ring
-     - two flops, feeds the ring side's sticky in-reset flag
+     - ``core_ready``, core_clk
+     - ``u_ring.u_sync_core_ready``, ring_clk
+     - ``jte_sync``
+     - bound and hold cut, "Core reply, core to ring"
+     - A level that changes only at a core reset and after it. It feeds the
+       ring side's sticky in-reset flag.
    * - request data
-     - bus
-     - ring to core
-     - Held. Address (16), write flag, write data (32) and the dropped count
-       used for a read of RING_DROPPED, loaded one ring cycle before the
-       request rises and held until the acknowledge is seen
+     - ``request_address`` (16), ``request_write``, ``request_data`` (32),
+       ``request_dropped`` (16), ring_clk
+     - ``u_bus.take_address``, ``capture_address``, ``capture_buffer``,
+       ``mask_write``, ``mask_sram_wdata``, ``regs_dropped``, core_clk
+     - held, qualified by the request flag
+     - bound and hold cut, "Ring request, ring to core"
+     - Loaded at least one ring cycle (20 ns) before the request rises and
+       held until the acknowledge is seen. The core reads it only after its
+       synchronized request is high.
    * - reply data
-     - bus
-     - core to ring
-     - Held. Data (64), status and the clear of the dropped count, loaded in
-       the cycle the acknowledge rises and held until the next access
+     - ``reply_data`` (64), ``reply_status`` (2), ``reply_clear_dropped``,
+       core_clk
+     - ``u_ring.service_data``, ``u_ring.service_status``,
+       ``u_ring.dropped``, ring_clk
+     - held, qualified by the acknowledge flag
+     - bound and hold cut, "Core reply, core to ring"
+     - Loaded in the cycle the acknowledge rises and held until the next
+       access. The ring side reads it two ring cycles later, after its
+       synchronized acknowledge is high.
    * - raw ring reset
-     - 1
-     - pin to ring
-     - reset synchronizer ``u_ring_reset``
+     - ``ring_rst_n`` pin, asynchronous
+     - ``u_ring_reset``, ring_clk
+     - ``jte_reset_sync``
+     - bound from the pin and hold cut, "Raw resets"
+     - Asynchronous assertion, release on the second ring edge.
    * - raw core reset
-     - 1
-     - pin to core
-     - reset synchronizer ``u_core_reset``
+     - ``core_rst_n`` pin, asynchronous
+     - ``u_core_reset``, core_clk
+     - ``jte_reset_sync``
+     - bound from the pin and hold cut, "Raw resets"
+     - Asynchronous assertion, release on the second core edge.
+   * - resets into the lanes
+     - ``core_rst_n`` and ``lane_rst_nN`` pins, asynchronous
+     - ``core_rst_n`` and ``lane_rst_n`` pins of ``u_laneN``
+     - passed through, synchronized in the lane
+     - bound from the pin and hold cut, "Raw resets"
+     - Each partition synchronizes both raw resets at its own level (the last
+       two rows of the lane table).
+   * - constant result bits
+     - ``res_pp[23:19]`` and ``res_band[1:0]`` of ``u_laneN``, no clock
+     - ``u_mask_check.queue_pp``, ``u_mask_check.queue_band``, core_clk
+     - constant
+     - none needed, since the lane's timing views give these pins no clock
+     - The lane ties them to 0. It uses 19 bits of ``res_pp`` and has one
+       band.
 
 The request and reply data registers have no reset, so a reset on one side
-never changes data that the other side is using. The request data is stable
-for at least one ring cycle (20 ns) before the request flag starts through its
-synchronizer, and the reply data for the two ring cycles that the acknowledge
-needs. The handshake itself is described in the specification, under
-"Handshake across resets".
+never changes data that the other side is using. The handshake across resets
+of either side is given in the specification, under "Handshake across
+resets".
 
 
-Constraints
-===========
+Bounds and spread
+=================
 
-Every crossing path, from the launch register to the first flop that
-receives it, is bounded by ``set_max_delay -ignore_clock_latency 6.0`` and has
-its hold check removed by ``set_false_path -hold``. No crossing is cut by a
-full false path or by clock groups. The specification's longest maximum delay
-is 6.0 ns. The bounds of each level are kept in one file that both modes read
-(``constraints/jte_lane_crossings.sdc`` and ``constraints/jte_top_crossings.sdc``),
-because the clock trees differ in insertion between the modes.
+No crossing is cut by a full false path or by clock groups. Each one keeps a
+``set_max_delay -ignore_clock_latency 6.0`` bound, the specification's longest
+maximum delay, and its hold check is removed. Both modes read the same bounds
+because the clock trees differ in insertion between the modes. In the flow,
+where ``scan_en`` and ``test_mode`` are left free, they and the raw resets also
+get an input delay of 0 on each clock they reach and the same bound. Sign-off
+holds ``scan_en`` and ``test_mode`` by case analysis, 0 in func mode and 1 in
+shift mode.
 
-The raw reset pins are asynchronous inputs and are bounded from the pin in the
-same way. In the flow, where ``scan_en`` and ``test_mode`` are left free, they
-and the raw resets get an input delay of 0 on each clock they reach and the
-same bound. Sign-off holds ``scan_en`` and ``test_mode`` by case analysis, 0 in
-func mode and 1 in shift mode.
-
-The 6.0 ns bound is shorter than the fastest period on either side
-(7.272 ns), so a Gray value is captured at most one receiving cycle after the
-ideal moment, and the latencies of three receiving cycles hold. For the held
-data of the ring handshake the bound leaves at least 14 ns of margin.
+The 6.0 ns bound is shorter than the fastest receiving period (7.272 ns), so
+a Gray value is captured at most one receiving cycle after the ideal moment
+and the latency of three receiving cycles holds. The held data of the ring
+handshake is stable for at least 20 ns before its flag starts through a
+synchronizer, which leaves at least 14 ns of margin over the bound.
 
 The bits of each Gray bus must reach their first synchronizer flops within
 1.0 ns of each other. This spread is far below the shortest launching period
-of 7.272 ns, so two successive codes never mix. Both figures come from
-placement, because the launch flops and the first synchronizer stage of each
-bus sit together at the elastic SRAM's control pins.
+(7.272 ns), so two successive codes never mix. The launch flops and the first
+synchronizer stage of each bus sit together at the elastic SRAM's control
+pins, which keeps both the delay and the spread short.
 
-No scan chain ends on the first stage of a synchronizer or on a Gray launch
-flop.
-
-
-Checks
-======
-
-============================================ ===============================================
-What                                         How it is checked
-============================================ ===============================================
-Every crossing has a listed scheme and the   sign-off crossing check on the final netlist of
-netlist has its structure                    each level, in func mode and in test modes
-                                             with the reset bypass
-Every crossing path is bounded, and no       sign-off timing (constrained, exceptions) and
-bound is longer than 6.0 ns                  the early check in CI
-Gray-bus spread within 1.0 ns and delay      ``make check-gray`` on the lane database, which
-within 6.0 ns, every bus of all four lanes   all four lanes share
-Gray coding, one bit per edge                assertions in the receive path on the write
-                                             pointer, read pointer and word counter launch
-                                             registers, active in every bench run
-No stale pointer compared after a restart    bench runs of each reset alone in mid-traffic,
-                                             of a stopped lane clock and of a software
-                                             restart
-Handshake across resets                      bench runs of a ring reset and a core reset in
-                                             mid-access, and of an access in the first
-                                             cycle after each reset ends
-No chain ends on a synchronizer              sign-off crossing check after layout
-============================================ ===============================================
-
-The sign-off crossing check does not judge Gray coding, data stability,
-reconvergence or the order of resets, which is why the bench covers those.
-The interpolator phase is only registered from ``serdes_phase``, so its one
-step per ``lane_clk`` is a rule for the SerDes. No assertion holds it, because
-the bench moves its phase to a new centre in one jump in some runs.
-
-In shift mode both ends of every crossing are on ``test_clk``, and the hold
-cuts of the crossing bounds then lie inside one clock. They remove no real
-check. With ``scan_en`` at 1 every register is a scan flop whose next state is
+In shift mode both ends of every crossing are on ``test_clk``, so the hold
+cuts of the crossing bounds lie inside one clock. They remove no real check.
+With ``scan_en`` at 1 every register is a scan flop whose next state is
 ``SCD``, by the cell's function ``(SCE & SCD) | (!SCE & D)``, so no functional
 ``D`` input is captured while shifting.
+
+No scan chain ends on the first stage of a synchronizer or on a Gray launch
+flop. The scan output's load would otherwise add to the bus spread.
+
+
+Results
+=======
+
+Sign-off's crossing check found every crossing of the final database of each
+level in func mode and matched each one to a ``[[crossing]]`` entry of ``signoff/jte_lane.toml``
+or ``signoff/jte_top.toml``. Neither level had an unlisted crossing or a
+register without a clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 15 15
+
+   * - Level
+     - Entry (scheme, first name listed)
+     - Covers
+     - Crossings
+     - Run
+   * - lane
+     - synchroniser, ``u_rx.wptr_gray``
+     - write pointer, word counter, phase
+     - 32
+     - lane run 19
+   * - lane
+     - synchroniser, ``u_rx.rptr_gray``
+     - read pointer
+     - 9
+     - lane run 19
+   * - lane
+     - synchroniser, ``u_rx.overflow_toggle``
+     - dropped words
+     - 1
+     - lane run 19
+   * - lane
+     - reset, ``core_rst_n``
+     - raw resets and both restarts
+     - 8
+     - lane run 19
+   * - top
+     - synchroniser, ``request``
+     - request, acknowledge, core ready
+     - 3
+     - top run 9
+   * - top
+     - qualified, ``request_address``
+     - request data
+     - 65
+     - top run 9
+   * - top
+     - qualified, ``reply_data``
+     - reply data
+     - 82
+     - top run 9
+   * - top
+     - other, ``core_rst_n``
+     - resets into the lanes
+     - 8
+     - top run 9
+   * - top
+     - reset, ``core_rst_n``
+     - raw core and ring resets
+     - 4
+     - top run 9
+   * - top
+     - static, ``u_lane*.res_pp[19]``
+     - constant result bits
+     - 56
+     - top run 9
+
+The lane has 50 crossings and the top 218. Sign-off's timing of both levels
+found every path between clocks timed or bounded in both modes, every
+exception with a reason and matching paths, no blanket exception, and no
+bound longer than 6.0 ns (21 exceptions in the lane, 11 in the top).
+
+``make check-gray`` measured the Gray buses on the routed lane of lane run 19
+at the slow corner, with clocks propagated and the extraction scaled by 1.12
+as sign-off does. The four lanes are copies of one hardened block, so these
+figures hold for every lane.
+
+===== ==== ================= ============= =====================
+Bus   Bits Longest delay     Spread        Limits
+===== ==== ================= ============= =====================
+wptr  9    0.524 ns          0.150 ns      6.0 ns and 1.0 ns
+rptr  9    0.681 ns          0.307 ns      6.0 ns and 1.0 ns
+words 16   0.489 ns          0.143 ns      6.0 ns and 1.0 ns
+phase 7    0.743 ns          0.388 ns      6.0 ns and 1.0 ns
+===== ==== ================= ============= =====================
+
+``make check-floorplan`` traced the chains on the placed databases from which
+lane run 19 and top run 9 were routed. No chain ends on a ``stage1`` flop. The
+chains end on ``u_measure.u_band_engine.g_band[0].u_state.h2[9]``,
+``reg_rdata[26]_reg`` and ``u_rx.words[1]`` in the lane, and on
+``prbs_errors[20]``, ``map2_cn[4]_reg`` and ``u_ring.late_count[2]`` in the top.
+None of them is a Gray launch flop.
+
+
+What was checked and what was not
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 42 26
+
+   * - Property
+     - How it is checked
+     - Run and result
+   * - Every crossing has a listed scheme, and the synchronizer structure is
+       present
+     - sign-off's crossing check on the final database of each level, func mode
+     - lane run 19, top run 9: pass
+   * - Every crossing path is bounded, no bound is over 6.0 ns, every
+       exception has a reason
+     - sign-off timing (constrained, exceptions), both modes, three corners
+     - lane run 19, top run 9: pass
+   * - Gray spread within 1.0 ns and delay within 6.0 ns
+     - ``make check-gray`` on the routed lane
+     - lane run 19: pass
+   * - Gray coding, one bit per edge
+     - assertions ``wptr_gray_step``, ``words_gray_step`` and ``rptr_gray_step``
+       in ``jte_lane_rx``, active in every bench run
+     - ten bench runs in sign-off of top run 9: pass
+   * - No stale pointer compared after a restart
+     - bench runs of each reset alone in mid-traffic, of a stopped lane clock
+       and of a software restart
+     - sign-off bench of top run 9: pass
+   * - Handshake across resets
+     - bench runs of a ring reset and a core reset in mid-access, and of an
+       access in the first cycle after each reset ends
+     - sign-off bench of top run 9: pass
+   * - No chain ends on a synchronizer's first stage
+     - ``make check-floorplan`` on the placed database
+     - placed databases of lane run 19 and top run 9: pass
+
+The following were not checked by any tool, and rest on the design arguments
+above.
+
+* Sign-off's crossing check judges structure only. It leaves Gray coding,
+  pulse widths and the stability of held data to the bench, and it does not
+  judge reconvergence of separately synchronized signals. No other check
+  covers reconvergence.
+* The crossing inside the elastic SRAM is not seen by any check, because the
+  SRAM takes two unrelated clocks. The bench checks the data that leaves the
+  buffer (frame alignment and PRBS-31), and a word read from an address
+  during its write would show there as an error. The SRAM model that the
+  bench uses does not flag a collision.
+* ``serdes_phase`` has no assertion, because the bench moves its phase to a
+  new centre in one jump in some runs. Its one step per cycle is a rule for
+  the chip.
+* The top's crossing check sees the lane as a hardened block and does not
+  look inside it. The lane's crossings are covered by the lane's own
+  sign-off. Sign-off lists the top's "other" and "static" entries with their
+  reasons and does not verify them.
+* Shift mode was not searched for crossings, because every clock pin carries
+  the one test clock there.
+* No mean time between failures was computed for the two-flop synchronizers.
+* ``make check-floorplan`` checks the chain ends for ``stage1`` flops only.
+  That no chain ends on a Gray launch flop was read from the chain ends
+  listed above. Run on the final databases, its chain trace stops at the
+  delay cells that the ECO added and reports the chains as broken, so it was
+  run on the placed databases. The scan shift simulation passes every chain
+  of both final netlists.

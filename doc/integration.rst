@@ -1,161 +1,365 @@
-#######################
+#################
 Integration notes
-#######################
+#################
 
 Stevia-JTE is delivered as one hard block, ``jte_top``, with its four lane
-partitions already placed inside. You place it on the chip with the lanes
-facing the SerDes, the mapper above it and the register ring to the west. The
-block uses routing layers up to TopMetal1 and leaves TopMetal2 to the chip.
+partitions ``u_lane0`` to ``u_lane3`` placed in a row along its south edge.
+You place it on the chip in orientation N, with the lanes facing the SerDes
+below, the mappers above and the register ring to the west. The block routes
+on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
+
+The figures below come from lane run 19 and top run 9, the last runs that
+passed sign-off at both levels. Each table names the run behind its figures,
+so that the release build can refresh them in place.
 
 
-Outline and pins
-================
+Outline and placement
+=====================
 
-The outline is a rectangle, sized from the netlist by the rule given in the
-specification. The width is fixed at 3,656.64 um by the row of partitions.
-The height follows the cell area, and the first synthesis gives
-1,614.06 um. Pins lie on three edges.
+=================================== ================================= ===========
+Figure                              Value                             Run
+=================================== ================================= ===========
+die (x by y)                        3,656.64 x 1,780.38 um            top run 9
+core inset, west and east edges     28.8 um                           top run 9
+core inset, north and south edges   7.56 um (two rows)                top run 9
+lane partition (x by y)             877.2 x 1,304.1 um                lane run 19
+lower left corner of lane N         x = 28.8 + 907.2 N, y = 30.24 um  top run 9
+=================================== ================================= ===========
 
-=========================== ======================================================================
-Edge                        Pins
-=========================== ======================================================================
-south, below lane N         ``lane_clkN``, ``lane_rst_nN``, ``serdesN_data[31:0]``,
-                            ``serdesN_phase[6:0]``, for N = 0 to 3 from west to east
-north, above lane N         ``mapN_cn[15:0]``, ``mapN_valid``, ``mapN_ready``, ``mapN_fp``
-north, centre               ``core_clk``, ``core_rst_n``
-north, above lane 0         ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
-west                        ``ring_clk``, ``ring_rst_n``, ``ring_in_data[15:0]``,
-                            ``ring_in_valid``, ``ring_out_data[15:0]``, ``ring_out_valid``
-=========================== ======================================================================
+The width is set by the row of partitions. The height follows the top's
+strip above the lanes, which was raised to 438.48 um for routing, so the
+release build may change it. At the specification's 56%
+utilization the die would be 1,631.11 um high.
 
-Place lane N's SerDes and CDR below the partition that receives it. The
-receive pins of lane N lie within that partition's 877.2 um, and the
-partitions repeat at a pitch of 907.2 um from 28.8 um off the west edge. The
-mapper pins of client N lie above lane N, and the test pins share the north
-edge above lane 0.
+Place the block in orientation N (R0). A mirror moves the pin sides away from
+the chip's floorplan, and a quarter turn also puts the TopMetal1 supply straps
+parallel to the chip's TopMetal2 straps, so that they cannot be joined.
+
+
+Pins
+====
+
+Every signal pin lies on the die edge, on Metal4 on the north and south edges
+and on Metal3 on the west edge. The east edge has none. The table gives the
+span of the pin centres along the edge, from the west end of the north and
+south edges and from the south end of the west edge.
+
+============ ========================================================= ======== ====================== ==========
+Edge         Pins                                                      Layer    Span (um)              Run
+============ ========================================================= ======== ====================== ==========
+south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   748.32 to 844.32       top run 9
+             ``lane_rst_n0``, ``lane_clk0``
+south        the same for lane 1                                       Metal4   1,655.52 to 1,751.52   top run 9
+south        the same for lane 2                                       Metal4   2,562.72 to 2,658.72   top run 9
+south        the same for lane 3                                       Metal4   3,469.92 to 3,565.92   top run 9
+north        ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``,       Metal4   297.12 to 371.52       top run 9
+             ``test_mode``
+north        ``map0_cn[15:0]``, ``map0_valid``, ``map0_ready``,        Metal4   681.12 to 724.32       top run 9
+             ``map0_fp``
+north        the same for client 1                                     Metal4   1,566.72 to 1,609.92   top run 9
+north        ``core_rst_n``, ``core_clk``                              Metal4   1,835.52 to 1,837.92   top run 9
+north        the same for client 2                                     Metal4   2,046.72 to 2,089.92   top run 9
+north        the same for client 3                                     Metal4   2,932.32 to 2,975.52   top run 9
+west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,345.68 to 1,419.18   top run 9
+             ``ring_out_data[15:0]``, ``ring_out_valid``,
+             ``ring_rst_n``, ``ring_clk``
+============ ========================================================= ======== ====================== ==========
+
+Within each south group the SerDes pins come first, then ``lane_rst_nN`` and
+``lane_clkN`` at the east end. On the west edge the order from the south is
+``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``,
+``ring_rst_n`` and ``ring_clk``. Place lane N's SerDes and CDR below the
+partition that receives it.
+
+The table was read from the final database of top run 9 with
+``make pin-sides``, which runs ``scripts/pin_sides.tcl`` on the final database
+of each level. The script groups the block pins by bus, edge and layer and
+prints the span of their centres along the edge. Exact pin shapes are in the
+hand-off GDS and in the DEF that the flow writes beside the final database.
+
+
+Supply
+======
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are vertical
+TopMetal1 straps, 3.6 um wide, which alternate between ``VSS`` and ``VDD``
+every 37.8 um. The first ``VSS`` strap is centred at x = 51.6 um and the first
+``VDD`` strap at x = 89.4 um, so each net repeats every 75.6 um. There are 48
+``VSS`` and 47 ``VDD`` straps (top run 9).
+
+The straps over the strip (y = 1,337.5 um to the north edge), below the lanes
+(y = 0 to 27 um) and in the three channels between lanes are the top's own
+pins. Over each partition the straps at the same x positions are the lane's
+own TopMetal1 pins, which the top joins to its straps at both ends. Connect
+the chip's horizontal TopMetal2 straps to every TopMetal1 strap where they
+cross, over the partitions as well as over the strip. Both levels' IR-drop
+figures assume a supply held along every TopMetal1 pin shape.
+
+The specification limits static IR drop to 3% per rail for the block. That
+limit is split as 1.5% in the partitions and 1.5% in the top, because the
+drops of the two levels add. Each level is measured from its own TopMetal1
+pins with ideal supplies there.
+
+====== ======= ================== ================== =========== ==================================
+Level  Limit   ``VDD``            ``VSS``            Run         Source
+====== ======= ================== ================== =========== ==================================
+lane   1.5%    0.109% (1.31 mV)   0.085% (1.01 mV)   lane run 19 sign-off, ir
+top    1.5%    0.064% (0.763 mV)  0.064% (0.764 mV)  top run 9   sign-off, ir
+block  3%      0.173% (2.07 mV)   0.148% (1.77 mV)   both        sum of the two levels
+====== ======= ================== ================== =========== ==================================
+
+The block therefore uses at most 0.17% of its 3%. The drop along TopMetal2,
+in the TopVia2 connections, along TopMetal1 between two of your TopMetal2
+straps, and in the package is in neither figure and belongs to the chip.
+How much of the chip's total this leaves depends on the chip's own limit,
+which is not part of this block's specification. The block draws 162.75 mW
+at the typical corner in the bench's sustained workload (top run 9, four
+lanes included), about 136 mA at 1.2 V.
 
 
 Clocks
 ======
 
-========== ============================= ======================================================
-Clock      Source on the chip            Requirement at the block pin
-========== ============================= ======================================================
-core_clk   chip clock pad                137.5 MHz. The block's own insertion is at most 5.1 ns,
-                                         so balance the chip's registers on core_clk against
-                                         that insertion.
-lane_clkN  CDR of lane N                 77.76 to 83.68 MHz, from the same CDR that launches
-                                         ``serdesN_*``.
-ring_clk   register ring                 50 MHz, the clock of the neighbouring ring nodes.
-test_clk   tester                        25 MHz on all six clock pins in shift mode.
-========== ============================= ======================================================
+============ ========================= ============================================================
+Clock        Source on the chip        Requirement at the block pin
+============ ========================= ============================================================
+core_clk     chip clock pad            137.5 MHz (timed at 7.272 ns).
+lane_clkN    CDR of lane N             77.76 to 83.68 MHz (timed at 11.95 ns), from the CDR that
+                                       launches ``serdesN_*``.
+ring_clk     register ring             50 MHz (timed at 20.0 ns).
+test_clk     tester                    25 MHz (timed at 40.0 ns) on all six clock pins in shift
+                                       mode.
+============ ========================= ============================================================
 
-All functional clocks are asynchronous to each other, and no phase relation
-is assumed between them. The block divides, muxes and generates no clock, so
-you need no generated-clock constraint for it.
+The functional clocks are asynchronous to each other, and no phase relation
+between them is assumed. The block divides, muxes and generates no clock, so
+you need no generated clock for it. Its own crossings are listed in the
+clock-domain crossing plan.
 
-The SerDes inputs are timed against ``lane_clkN`` at the block pin. The SerDes
-must launch ``serdesN_data`` and ``serdesN_phase`` so that they arrive between
-1.0 ns and 4.8 ns after the clock edge at the pin. ``serdesN_phase`` must be
-Gray coded and move by at most one step per cycle.
+Insertion
+---------
 
-The mapper ports are timed against ``core_clk`` with 3.3 ns outside the block
-for inputs and outputs, and the ring ports against ``ring_clk`` with 11 ns.
-Other ports get half the period outside the block in func mode and 40% in
-shift mode. These budgets count from the mean clock arrival at the block's
-port registers, and only the SerDes inputs count from the clock pin.
+The mapper and ring port budgets count from the mean clock arrival at the
+block's port registers. Balance your registers on ``core_clk`` that exchange
+data with ``mapN_*`` against the arrival below, measured from the block pin,
+and do the same for the ring on ``ring_clk``. The SerDes inputs count from the
+``lane_clkN`` pin itself, so the lane clocks need no balancing.
+
+================================================= ========= ========= ========= ============================
+Figure (ns)                                       slow      typical   fast      Run and source
+================================================= ========= ========= ========= ============================
+``core_clk``, mean at the top's port registers    3.274     2.057     1.399     top run 9, sign-off
+``ring_clk``, mean at the top's port registers    2.831     1.787     1.233     top run 9, sign-off
+``test_clk``, mean at the port registers (shift)  3.231     2.031     1.383     top run 9, sign-off
+``core_clk``, mean over all 15,940 registers      3.164                         top run 9, make check-clocks
+``core_clk``, longest insertion (limit 5.1)       3.753                         top run 9, make check-clocks
+``core_clk``, skew across the block (limit 0.8)   0.579                         top run 9, make check-clocks
+``lane_clkN``, longest insertion (limit 2.7)      2.510                         top run 9, make check-clocks
+``lane_clkN``, skew (limit 0.5)                   0.061                         top run 9, make check-clocks
+================================================= ========= ========= ========= ============================
+
+These arrivals include a ``sg13g2_buf_4`` that the SDC puts in front of every
+input, clock pins too. Your clock driver takes its place. The flat figures
+come from ``make check-clocks`` at the slow corner only.
 
 
-Resets
-======
+Port budgets
+============
+
+The block is timed with the budgets below outside it. Your side of each port
+must fit in them at every corner. Inputs are driven by ``sg13g2_buf_4``, and
+the outputs are loaded with the capacitance given. A weaker driver or a
+heavier load moves the port timing, so the block must then be timed again.
+
+============================================= ========= ===================== ===================== =============== =======
+Ports (func mode)                             Clock     Input delay, min/max  Output delay, min/max Referred to     Load
+============================================= ========= ===================== ===================== =============== =======
+``serdesN_data``, ``serdesN_phase``           lane_clkN 1.0 / 4.8 ns                                clock pin
+``mapN_ready``, ``mapN_fp``                   core_clk  0 / 3.3 ns                                  mean arrival
+``mapN_cn``, ``mapN_valid``                   core_clk                        0 / 3.3 ns            mean arrival    20 fF
+``ring_in_data``, ``ring_in_valid``           ring_clk  0 / 11.0 ns                                 mean arrival
+``ring_out_data``, ``ring_out_valid``         ring_clk                        0 / 11.0 ns           mean arrival    20 fF
+``scan_in``, ``scan_out`` of core chains      core_clk  0 / 3.636 ns          0 / 3.636 ns          mean arrival    10 fF
+``scan_in``, ``scan_out`` of lane chains      lane_clkN 0 / 5.975 ns          0 / 5.975 ns          mean arrival    10 fF
+``scan_in[14]``, ``scan_out[14]``             ring_clk  0 / 10.0 ns           0 / 10.0 ns           mean arrival    10 fF
+============================================= ========= ===================== ===================== =============== =======
+
+In shift mode every data port has 0 ns minimum and 16.0 ns maximum (40% of
+the test period) outside the block, referred to the mean ``test_clk`` arrival.
+The raw resets are asynchronous inputs without a budget. Each path from a
+reset pin to its first register is bounded at 6.0 ns, and its hold check is
+removed. ``scan_en`` and ``test_mode`` are constant in each mode and are not
+timed.
+
+With these budgets sign-off of top run 9 passed with +0.615 ns worst setup
+slack (func, slow corner) and +0.015 ns worst hold slack (func, fast corner),
+and every port register was within the skew limit of the mean.
+
+
+Resets and test mode
+====================
 
 ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and ``ring_rst_n`` are active
 low. Assertion is asynchronous and release is synchronized inside the block,
-so you may drive them from any clock domain or from a pad. The resets may be
-asserted and released in any order and alone, and the specification gives
-what each does. The clocks of both sides of a crossing must run for a reset
-to complete its handshake, so keep ``core_clk`` running while a lane is
-released from reset, and the lane clock running while the core is released.
-A lane whose clock is stopped is detected and restarts when its clock
-returns.
+so you may drive them from any clock domain or from a pad. They may be
+asserted and released in any order and alone. The specification gives what
+each does, and which ports accept no transfer while it is asserted. Note the
+following for the chip.
 
+* Keep ``core_clk`` running while a lane is released from reset, and the lane
+  clock running while the core is released, because the restart of the
+  elastic buffer is a handshake between both clocks.
+* A lane whose clock stops is detected and restarts when its clock returns.
+* A ring packet whose first word arrives before the node has left reset, or
+  during the first two ``ring_clk`` edges after release, is discarded whole
+  and gets no reply. Your ring master must retry after its own timeout.
 
-Test mode and scan
-==================
-
-For scan shift you hold ``scan_en`` and ``test_mode`` at 1 and drive the one
+In func mode ``scan_en`` and ``test_mode`` must be held at 0. For scan shift
+you hold both at 1, hold every raw reset inactive (high) and drive the one
 test clock on ``core_clk``, ``lane_clk0`` to ``lane_clk3`` and ``ring_clk``.
-``test_mode`` bypasses the reset synchronizers, so the raw resets reach the
-registers directly and must be held inactive while you shift. In func mode
-both pins must be 0.
-
-The block has 15 chains on ``scan_in[14:0]`` and ``scan_out[14:0]``.
-
-========= ============ =================
-Bit       Level        Domain
-========= ============ =================
-3N        lane N       core_clk
-3N + 1    lane N       core_clk
-3N + 2    lane N       lane_clkN
-12, 13    top          core_clk
-14        top          ring_clk
-========= ============ =================
-
-No chain crosses a clock domain or a level, so the chains need no lockup
-latches and can be driven by one tester clock.
+``test_mode`` bypasses the reset synchronizers, so a raw reset that is
+asserted while shifting reaches every register directly.
 
 
-Supply and grid
-===============
+Scan chains
+===========
 
-The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-vertical TopMetal1 straps, 3.6 um wide, which alternate between ``VSS`` and
-``VDD`` every 37.8 um, the first (``VSS``) centred at x = 51.6 um, so that
-each net has a pitch of 75.6 um. Connect the chip's horizontal TopMetal2
-straps to them by vias where they cross, across the whole block.
+The block has 15 chains on ``scan_in[14:0]`` and ``scan_out[14:0]``. No chain
+crosses a clock domain or a level, so one tester clock drives them all
+without lockup latches.
 
-Static IR drop inside the block is limited to 1.5% in the partitions plus 1.5%
-in the top, measured from feed points on TopMetal1 that model the chip's
-TopMetal2 grid. The chip's own grid must hold its share of the total drop
-outside the block.
+========================= ======== ============ ============ =================
+Chains                    Level    Domain       Flops each   Run
+========================= ======== ============ ============ =================
+0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 19
+2, 5, 8, 11               lane N   lane_clkN    127          lane run 19
+12, 13                    top      core_clk     1,414        top run 9
+14                        top      ring_clk     302          top run 9
+========================= ======== ============ ============ =================
+
+Lane N holds chains 3N to 3N + 2. The longest chain takes 1,639 shift cycles,
+65.6 us at 25 MHz. The lengths come from the scan shift simulation
+(``make check-scan``) on the final netlists, which passed a pattern through
+every chain in exactly its length. Every chain ends on a flop with a reset,
+so each ``scan_out`` is known after reset in func mode (``make check-xcheck``).
 
 
-Timing views
-============
+Keep-outs
+=========
 
-The block is handed over with the views below, each written for one corner in
-a session of its own.
+* Routing layers Metal1 to TopMetal1 are the block's over its whole outline.
+  Route the chip's signals over the block only on TopMetal2, beside your
+  supply straps. Top run 9 uses 119.62 um of TopMetal1 for its own signals.
+* The block's TopMetal1 straps run to the north and south edges of the die.
+* The block has no cells within 28.8 um of its west and east edges and
+  within 7.56 um of its north and south edges. Its pins lie on the die edge.
+* The channels between the partitions are part of the block. Nothing of the
+  chip goes there.
 
-=============== ============ ===========
-Corner          Supply       Temperature
-=============== ============ ===========
-slow_1p08V_125C 1.08 V       125 C
-typ_1p20V_25C   1.20 V       25 C
-fast_1p32V_m40C 1.32 V       -40 C
-=============== ============ ===========
+The block asks for no halo from the chip. Spacing between the block's edge
+shapes and the chip's has not been checked, so the chip's DRC run on the
+assembled layout must show it.
 
-The block is handed over as GDS, LEF, a gate-level netlist, and for each
-corner a Liberty view and the extracted parasitics (SPEF). The SDC comes in
-two modes, ``constraints/jte_top_func.sdc`` and ``constraints/jte_top_shift.sdc``. The Liberty views are written from an SDC
-without driving cells, so your own drivers apply. Setup is judged at the slow
-corner and hold at the slow and fast corners, with 5% OCV.
 
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels from the build folder into
+``build/handoff/jte_lane`` and ``build/handoff/jte_top``, and writes
+``build/handoff/manifest.tsv`` with the size and SHA-256 of each file. It
+starts no layout stage. It fails, and writes no manifest, when a view is
+missing or empty, and it writes the netlist from the final database when the
+build holds none. ``HANDOFF_FROM`` names another build folder.
+
+================================ ========= ========= =========================================================
+View                             jte_lane  jte_top   Written by
+================================ ========= ========= =========================================================
+GDS                              yes       yes       KLayout from the final DEF. The top's holds the four lanes.
+LEF                              yes       no        ``write_abstract_lef`` on the final lane
+Liberty, three corners           yes       no        ``write_timing_model``, one corner per session, clocks
+                                                     propagated, extracted parasitics, no input driver
+netlist                          yes       yes       ``write_verilog`` on the final database
+SPEF, three corners              yes       yes       OpenRCX with the kit's rules, capacitance scaled 1.12
+                                                     (slow) and 0.88 (fast), typical unscaled
+SDC, func and shift              yes       yes       the committed files that sign-off reads, with the
+                                                     crossing bounds that they source
+================================ ========= ========= =========================================================
+
+================ ======== ===========
+Corner           Supply   Temperature
+================ ======== ===========
+slow_1p08V_125C  1.08 V   125 C
+typ_1p20V_25C    1.20 V   25 C
+fast_1p32V_m40C  1.32 V   -40 C
+================ ======== ===========
+
+Sign-off timed both modes at all three corners. The specification's targets
+are setup at the slow corner and hold at the slow and fast corners, with 5%
+OCV.
+
+The manifest also says, for each file, whether sign-off read exactly that
+file (GDS, LEF, Liberty and SDC) or the final database that it was written
+from (netlist and SPEF), and with which verdict. On lane run 19 and top run 9
+every GDS, LEF, Liberty and mode SDC was the file that sign-off read, with
+``SIGNOFF PASS``, and both final databases matched.
+
+Note the following before you use the views.
+
+* ``jte_top`` has no LEF or Liberty of its own in this hand-off. The flow
+  writes abstracts for the lane only, which the top reads. To place the block
+  you need its outline, pins and obstructions from the GDS or the DEF.
+* The SDC files source ``constraints/jte_*_crossings.sdc`` by that relative
+  path, so read them from the level's hand-off folder. They also source the
+  sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which places each port
+  budget at the mean register arrival. Without that file, use the constraints
+  that sign-off resolved, which it writes for each mode and corner to
+  ``build/signoff/LEVEL/timing/MODE/CORNER/effective.sdc``. Those are not in the
+  hand-off.
+* The SPEF files are the flow's extraction. Sign-off extracts again with the
+  same rules and scaling, and its files are not in the hand-off.
+
+
+What was checked and what was not
+=================================
+
+Checked on lane run 19 and top run 9:
+
+* sign-off of both levels, ``SIGNOFF PASS``, which includes timing in both
+  modes at three corners, DRC, LVS, the power grid and static IR drop,
+* the project's own checks (``make -k checks``): flat timing of both modes at
+  the slow and fast corners, flat clock insertion and skew, Gray-bus spread,
+  the scan shift simulation of all 15 chains and the four-state simulation
+  all pass, while the lane clock's 1.4 ns design value (2.51 ns, within the
+  2.7 ns limit) and the lane's utilization (57.2% against 56%) fail and are
+  listed as open,
+* ``make handoff``, which collected all 20 files and matched them with
+  sign-off's inputs as described above, and which failed as intended on a
+  build folder with one view missing and one empty.
+
+Not checked:
+
+* anything in the chip's context: DRC and LVS of the assembled layout, the
+  chip's TopMetal2 grid and its IR drop, timing with the chip's real drivers,
+  loads and clock insertion,
+* the pin table against the DEF of a later build (refresh it with
+  ``make pin-sides``),
+* the typical corner in the flat clock figures, which are at the slow corner
+  only,
+* a LEF or Liberty view of ``jte_top``, which is not written.
 
 What the chip provides
 ======================
 
 * ``core_clk`` at 137.5 MHz from the clock pad, entering at the north centre.
-* Four SerDes and CDRs below the block that deliver data and phase within the
-  input window above, each with its own recovered clock.
+* Four SerDes and CDRs below the block, each with its own recovered clock,
+  delivering data and phase within the input window above. ``serdesN_phase``
+  must be Gray coded and move by at most one step per cycle.
 * A register ring at 50 MHz on the west edge, in which this block is node
   6'h21, and a ring master that sends one request at a time to this node and
-  handles the busy and in-reset replies. A request that reaches the block
-  while its ring reset is still being released is discarded without a reply,
-  so the master must send a request again when it has had no reply within
-  its own timeout.
+  handles the busy and in-reset replies.
 * A mapper above the block that accepts Cn on valid and ready and sends one
   frame pulse per frame and client, at least 26 core cycles apart.
 * The six resets, and ``scan_en``, ``test_mode`` and the scan pins from the
   test controller.
-* TopMetal2 supply straps over the block, fed so that the chip's share of IR
-  drop is met.
+* TopMetal2 supply straps over the whole block, fed so that the chip's share
+  of IR drop is met.

@@ -84,6 +84,7 @@ LATCH) are not reached in the bench's run time (runs/mutant_survivors.rst).
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; about 3.5 hours at `THREADS=8`) |
 | `make cases` | rewrites tests/cases from the reference model in model/ |
+| `make handoff` | copies the GDS, the lane's LEF and Liberty, netlists, SPEF and SDC of both levels from the final build into build/handoff, with a manifest of sizes and SHA-256 (`make pin-sides` prints the pins of each final database) |
 
 Stages save a database under build/LEVEL/ and rerun only when the content of their inputs
 changes. `THREADS` (default 4) is passed to every tool, and results repeat exactly at a fixed
