@@ -16,7 +16,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behav
 
 CHECK_ENV = THREADS=1 LANE_DIR=build/jte_lane LAYOUT_DIR=build/$(1) LEVEL=$(1)
 
-.PHONY: checks check-views check-gray check-clocks flat-timing check-utilization check-xcheck check-scan
+.PHONY: checks check-views check-gray gray-report check-clocks flat-timing check-utilization check-xcheck check-scan
 
 checks: check-gray check-clocks flat-timing check-utilization check-xcheck check-scan
 	@echo "checks: passed"
@@ -32,11 +32,26 @@ check-views:
 	        > $(CHECKS_DIR)/$$level/views.log 2>&1 || { tail -20 $(CHECKS_DIR)/$$level/views.log; exit 1; }; \
 	done
 
-# Gray buses of the lane
-check-gray:
+# Gray buses of every lane as placed in the top, each corner in a session of its own
+# Old tables are removed first, so that a session that stops early leaves none behind.
+check-gray: check-views
 	@mkdir -p $(CHECKS_DIR)/gray
-	@$(call CHECK_ENV,jte_lane) BUILD_DIR=$(CHECKS_DIR)/gray DAMAGE=$(DAMAGE) \
-	    openroad -no_init -exit scripts/check_gray.tcl 2>&1 | tee $(CHECKS_DIR)/gray/check.log | grep -v '^\['
+	@rm -f $(CHECKS_DIR)/gray/*.rpt $(CHECKS_DIR)/gray/*.log
+	@git describe --always --dirty --abbrev=12 > $(CHECKS_DIR)/gray/commit
+	@status=0; for corner in slow fast; do \
+	    echo "gray: $$corner corner"; \
+	    VIEWS_DIR=$(VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR) CORNER=$$corner DAMAGE=$(DAMAGE) \
+	        $(STA) -no_init -exit scripts/check_gray.tcl > $(CHECKS_DIR)/gray/$$corner.log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|damage:|lane |u_lane)' $(CHECKS_DIR)/gray/$$corner.log || true; \
+	    grep -q "^ok   gray buses $$corner" $(CHECKS_DIR)/gray/$$corner.log || status=1; \
+	done; exit $$status
+
+# Gray-bus report of named runs
+# LANE_RUN, TOP_RUN and FLOW_COMMIT name the build that the databases came
+# from, because the build folder does not record them.
+gray-report: check-gray
+	python3 scripts/gray_report.py --checks $(CHECKS_DIR) --lane-run "$(LANE_RUN)" --top-run "$(TOP_RUN)" \
+	    --flow-commit "$(FLOW_COMMIT)" --out runs/gray_report.rst
 
 # Clock insertion and skew over the flat hierarchy
 check-clocks: check-views
