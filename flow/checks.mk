@@ -43,7 +43,11 @@ check-gray: check-views
 	    VIEWS_DIR=$(VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR) CORNER=$$corner DAMAGE=$(DAMAGE) \
 	        $(STA) -no_init -exit scripts/check_gray.tcl > $(CHECKS_DIR)/gray/$$corner.log 2>&1 || status=1; \
 	    grep -E '^(ok|FAIL|damage:|lane |u_lane)' $(CHECKS_DIR)/gray/$$corner.log || true; \
-	    grep -q "^ok   gray buses $$corner" $(CHECKS_DIR)/gray/$$corner.log || status=1; \
+	    if ! grep -q "^ok   gray buses $$corner" $(CHECKS_DIR)/gray/$$corner.log; then \
+	        status=1; \
+	        grep -q '^FAIL' $(CHECKS_DIR)/gray/$$corner.log \
+	            || { tail -5 $(CHECKS_DIR)/gray/$$corner.log; echo "FAIL gray buses $$corner: no verdict, see $(CHECKS_DIR)/gray/$$corner.log"; }; \
+	    fi; \
 	done; exit $$status
 
 # Gray-bus report of named runs

@@ -288,8 +288,8 @@ foreach row $rows {
 }
 
 if {$failures > 0} {
-    report_append $report "FAIL gray buses $corner_name: $failures violations"
-    puts "FAIL gray buses $corner_name: $failures violations, report $report"
+    report_append $report "FAIL gray buses $corner_name: $failures failed items"
+    puts "FAIL gray buses $corner_name: $failures failed items, report $report"
     exit 1
 }
 report_append $report "ok   gray buses $corner_name"
