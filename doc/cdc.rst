@@ -244,8 +244,10 @@ netlist has its structure                    each level, in func mode and in tes
                                              with the reset bypass
 Every crossing path is bounded, and no       sign-off timing (constrained, exceptions) and
 bound is longer than 6.0 ns                  the early check in CI
-Gray-bus spread within 1.0 ns and delay      ``make check-gray`` on the lane database, which
-within 6.0 ns, every bus of all four lanes   all four lanes share
+Gray-bus spread within 1.0 ns and delay      ``make check-gray`` on each lane as placed in
+within 6.0 ns, every bus of all four lanes   the top, at the slow and fast corners with
+                                             each level's parasitics; the figures stand in
+                                             the Gray-bus report in runs/
 Gray coding, one bit per edge                assertions in the receive path on the write
                                              pointer, read pointer and word counter launch
                                              registers, active in every bench run
@@ -261,7 +263,10 @@ No chain ends on a synchronizer              sign-off crossing check after layou
 The sign-off crossing check does not judge Gray coding, data stability,
 reconvergence or the order of resets, which is why the bench covers those.
 The interpolator phase is only registered from ``serdes_phase``, so its one
-step per ``lane_clk`` is a rule for the SerDes. No assertion holds it, because
+step per ``lane_clk`` is a rule for the SerDes. Its crossing starts at
+``phase_gray``. The path from the ``serdesN_phase`` pins to the port register
+is a ``lane_clk`` path, judged by setup and hold, and the Gray check reports
+it without holding it to the crossing limits. No assertion holds it, because
 the bench moves its phase to a new centre in one jump in some runs.
 
 In shift mode both ends of every crossing are on ``test_clk``, and the hold

@@ -12,8 +12,14 @@ Check                     Damaged input                                         
 check-floorplan           ``DAMAGE=macro``, elastic SRAM rotated R180           5 FAIL lines (orientation, pins face north, flush, halo, partial)
 check-floorplan           ``DAMAGE=halo``, every blockage removed               6 FAIL lines (halo and partial blockage of each SRAM)
 check-floorplan           ``DAMAGE=pin``, lane_clk moved to the north edge      ``FAIL pin sides {lane_clk (north)}``
-check-gray                ``DAMAGE=gray``, bit 4 of the write pointer through   ``wptr 9 0.346 2.294 1.949 1.000 FAIL``
-                          16 buffers 300 um away
+check-gray                ``DAMAGE=gray``, bit 4 of u_lane2's write pointer     ``u_lane2 wptr 9 0.332 3.750 3.418 1.0 3.750 6.0 FAIL``
+                          through 16 buffers of 15 fF each                      (slow), spread 1.332 ns at fast, both corners FAIL
+check-gray                the top's fast SPEF cut after half of its nets        ``FAIL 10431 drivers lack extracted parasitics``
+check-gray                the top's fast SPEF empty                             ``FAIL gray buses fast: no verdict`` after the reader's
+                                                                                syntax error
+check-gray                lane netlist with ``u_rx.phase_gray[6]`` renamed      ``FAIL u_lane0 phase: bits {6} missing``, and alike
+                                                                                for the other three lanes
+gray-report               the fast table without the u_lane2 ``words`` row      ``FAIL gray report: ... has no row for u_lane2 words``
 check-clocks              ``DAMAGE=clock``, 12 buffers on one lane clock pin    ``lane_clk2 u_lane2 127 0.792 1.927 2.7 1.4 1.036 0.5 FAIL``
 check-clocks              placed views, no tree                                 ``FAIL no clock tree: u_lane0/core_clk drives 2470 pins directly``
 flat-timing               ``VIEWS_DIR`` pointing at an empty folder             ``FAIL missing input build/checks/none/jte_lane/jte_lane.v``
@@ -32,7 +38,9 @@ faults described in the record of the scan-chain ends, and flat-timing failed
 on the placed views, before any clock tree existed.
 
 These runs were made on the placed databases and on the routed lane of the
-first routing runs. The checks have not been run on lane run 11 or top run 2
+first routing runs, except those of check-gray and gray-report, which were
+made on lane run 19 and top run 9. The damaged SPEFs and netlist were copies
+in a build folder of their own, read through ``VIEWS_DIR``. The checks have not been run on lane run 11 or top run 2
 as a set. That is open in signoff/pending.
 
 The utilization check had a fault of its own: it took fill cells out of the

@@ -33,7 +33,7 @@ abstract views. Slow corner is 1.08 V and 125 C with 5% OCV.
 | core_clk skew across the block | <= 0.8 ns | 0.579 ns | make checks (flat, top run 9) |
 | lane_clk insertion / skew | <= 2.7 ns (designed for 1.4) / <= 0.5 ns | 2.51 ns at the block (over the 1.4 ns design value, open) / 0.061 ns | make checks (flat, top run 9) |
 | shift-mode port skew | within 1.2 ns of the mean | lane 0.352 ns, top 0.414 ns | sign-off of both |
-| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | passes (make check-gray) | lane run 19 |
+| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.427 / 0.743 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 19, top run 9; runs/gray_report.rst) |
 | utilization | 56% | lane 57.2% (open); top 37.9%, die 3,656.64 x 1,780.38 um; at 56% it would be 3,656.64 x 1,631.11 um | make check-utilization (top run 9) |
 | static IR drop | 1.5% per level | lane 0.11%, top 0.06% | sign-off of both |
 | power, typical | - | lane 33.17 mW, top 162.75 mW (four lanes included) | sign-off of both |
@@ -82,6 +82,7 @@ LATCH) are not reached in the bench's run time (runs/mutant_survivors.rst).
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
+| `make gray-report LANE_RUN=19 TOP_RUN=9 FLOW_COMMIT=f822419` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; about 3.5 hours at `THREADS=8`) |
 | `make cases` | rewrites tests/cases from the reference model in model/ |
 
