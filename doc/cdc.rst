@@ -268,9 +268,45 @@ The bits of each Gray bus must reach their first synchronizer flops within
 synchronizer stage of each bus sit together at the elastic SRAM's control
 pins, which keeps both the delay and the spread short.
 
-In shift mode both ends of every crossing are on ``test_clk``, so the hold
-cuts of the crossing bounds lie inside one clock. They remove no real check.
-With ``scan_en`` at 1 every register is a scan flop whose next state is
+Checks
+======
+
+============================================ ===============================================
+What                                         How it is checked
+============================================ ===============================================
+Every crossing has a listed scheme and the   sign-off crossing check on the final netlist of
+netlist has its structure                    each level, in func mode and in test modes
+                                             with the reset bypass
+Every crossing path is bounded, and no       sign-off timing (constrained, exceptions) and
+bound is longer than 6.0 ns                  the early check in CI
+Gray-bus spread within 1.0 ns and delay      ``make check-gray`` on each lane as placed in
+within 6.0 ns, every bus of all four lanes   the top, at the slow and fast corners with
+                                             each level's parasitics; the figures stand in
+                                             the Gray-bus report in runs/
+Gray coding, one bit per edge                assertions in the receive path on the write
+                                             pointer, read pointer and word counter launch
+                                             registers, active in every bench run
+No stale pointer compared after a restart    bench runs of each reset alone in mid-traffic,
+                                             of a stopped lane clock and of a software
+                                             restart
+Handshake across resets                      bench runs of a ring reset and a core reset in
+                                             mid-access, and of an access in the first
+                                             cycle after each reset ends
+No chain ends on a synchronizer              sign-off crossing check after layout
+============================================ ===============================================
+
+The sign-off crossing check does not judge Gray coding, data stability,
+reconvergence or the order of resets, which is why the bench covers those.
+The interpolator phase is only registered from ``serdes_phase``, so its one
+step per ``lane_clk`` is a rule for the SerDes. Its crossing starts at
+``phase_gray``. The path from the ``serdesN_phase`` pins to the port register
+is a ``lane_clk`` path, judged by setup and hold, and the Gray check reports
+it without holding it to the crossing limits. No assertion holds it, because
+the bench moves its phase to a new centre in one jump in some runs.
+
+In shift mode both ends of every crossing are on ``test_clk``, and the hold
+cuts of the crossing bounds then lie inside one clock. They remove no real
+check. With ``scan_en`` at 1 every register is a scan flop whose next state is
 ``SCD``, by the cell's function ``(SCE & SCD) | (!SCE & D)``, so no functional
 ``D`` input is captured while shifting.
 
