@@ -73,16 +73,19 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
         set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
     }
     global_route -start_incremental
+    # Load the saved global routes into the router. On a routed database the
+    # resizer builds each net's tree from them, and a new session holds none
+    # until they are loaded. Without them the second round of top run 8 found
+    # only the load in the driver's own gcell of net14560 and stopped with
+    # RSZ-0074 (found route to 1 pins, expected 5).
+    if {![grt::have_routes]} {
+        error "eco: $input.odb holds no complete, uncongested global route"
+    }
     if {$slew_misses > 0 || $cap_misses > 0} {
         repair_design
     }
-    # On the same scratch run, the top's second round stopped with RSZ-0074
-    # while its setup repair resized on a net that the first round's
-    # repair_design had buffered: the incremental global route held a route
-    # to one of the net's five pins. Leaving buffering out did not avoid it.
-    # A setup repair that stops so is written to the report, and the round
-    # goes on with hold repair and routing; the extraction that follows
-    # gives the slack that is left.
+    # A setup repair that stops with an error is written to the report, and
+    # the round goes on with hold repair and routing.
     if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message]} {
         report_line $report "eco: setup repair stopped: [string trim $message]"
     }
