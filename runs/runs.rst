@@ -614,6 +614,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 37.9%
      - Top run 9
+   * - jte_top
+     - Scratch ECO on run 8's route, saved global routes loaded
+     - ECO, extracted
+     - +0.247
+     - 0
+     - +0.080 (fast)
+     -
+     - 0 markers
+     -
+     - ECO round 2 and RSZ-0074
 
 
 About the runs
