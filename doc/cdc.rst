@@ -285,7 +285,9 @@ within 6.0 ns, every bus of all four lanes   the top, at the slow and fast corne
                                              the Gray-bus report in runs/
 Gray coding, one bit per edge                assertions in the receive path on the write
                                              pointer, read pointer and word counter launch
-                                             registers, active in every bench run
+                                             registers, and a bench assertion on each
+                                             ``serdesN_phase`` at every ``lane_clkN`` edge,
+                                             active in every bench run
 No stale pointer compared after a restart    bench runs of each reset alone in mid-traffic,
                                              of a stopped lane clock and of a software
                                              restart
@@ -301,8 +303,9 @@ The interpolator phase is only registered from ``serdes_phase``, so its one
 step per ``lane_clk`` is a rule for the SerDes. Its crossing starts at
 ``phase_gray``. The path from the ``serdesN_phase`` pins to the port register
 is a ``lane_clk`` path, judged by setup and hold, and the Gray check reports
-it without holding it to the crossing limits. No assertion holds it, because
-the bench moves its phase to a new centre in one jump in some runs.
+it without holding it to the crossing limits. The testbench keeps that rule
+in every run and asserts it at the ports (``serdes_phase_gray``): one bit and
+one step at most between two lane clock edges.
 
 In shift mode both ends of every crossing are on ``test_clk``, and the hold
 cuts of the crossing bounds then lie inside one clock. They remove no real
@@ -458,9 +461,9 @@ above.
   buffer (frame alignment and PRBS-31), and a word read from an address
   during its write would show there as an error. The SRAM model that the
   bench uses does not flag a collision.
-* ``serdes_phase`` has no assertion, because the bench moves its phase to a
-  new centre in one jump in some runs. Its one step per cycle is a rule for
-  the chip.
+* The bench's ``serdes_phase_gray`` assertion checks the phase that the
+  bench itself drives. Whether the chip's SerDes keeps the one-step rule is
+  for the chip to show.
 * The top's crossing check sees the lane as a hardened block and does not
   look inside it. The lane's crossings are covered by the lane's own
   sign-off. Sign-off lists the top's "other" and "static" entries with their
