@@ -29,19 +29,22 @@ set core_width [expr {ceil($lanes_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set strip_area [expr {($cell_area * $growth + $table_area) / $utilization}]
 
-# Make the strip half as tall again as the utilization asks. Every net from
-# a lane to the top's units runs east-west in the strip on Metal3 and
-# Metal5, since the lanes block Metal1 to Metal5. The global router left
-# about 32,000 overflow at the utilization's 294.84 um and none at 438.48 um.
-set routing_height 1.5
-set strip_rows [expr {int(ceil($routing_height * $strip_area / $core_width / $row_height))}]
-set lane_rows [expr {int(ceil($lane_height / $row_height))}]
-
 # Rows south of the lanes for the buffers of the ports on the south edge
 # (SerDes and lane resets). Without them the buffers found no row near their
 # ports and detoured (top run 3: 7,132 global routing overflow), and without
 # the buffers these ports met lane pins unbuffered (sign-off of top run 5).
 set south_rows 6
+set lane_rows [expr {int(ceil($lane_height / $row_height))}]
+
+# The strip takes every row that the die-area goal leaves above the lanes.
+# The goal is the outline that 56% gives with the lanes at their own 56%
+# outline, and the lanes end denser than that, so the strip gets more than
+# its own 56% share (84 rows, 317.52 um, against 78).
+set die_area_goal 6068300.0
+set strip_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]
+set strip_56 [expr {int(ceil($strip_area / $core_width / $row_height))}]
+puts [format "top strip %d rows, %d at 56%% of its own cells and tables" $strip_rows $strip_56]
+
 set core_height [expr {($south_rows + $lane_rows + $strip_rows) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "top outline %.2f x %.2f um, strip %.2f um" $die_width $die_height [expr {$strip_rows * $row_height}]]
@@ -73,22 +76,27 @@ for {set i 1} {$i < [llength $lanes]} {incr i} {
     create_blockage -region [list $west $lanes_y0 $east $lanes_y1]
 }
 
-# Tables in a row on the north edge, centred, pins facing south. u_mask
-# sits in the middle, and the gaps beside it fall above lane 1 and lane 2.
+# Tables on the north edge, away from the middle of the strip
+# Every net between the west and the east lanes crosses the middle, so the
+# east-west demand peaks there (about 860 nets at a 317.52 um strip), and a
+# table there takes Metal1 to Metal4 from the top 130 um of the strip. The
+# capture buffers go to the west end, beside the ring node that reads them,
+# and the mask table to the east end. Their pins face south to their logic.
 set table_gap 100.0
 set mask [insts_of RM_IHPSG13_1P_256x32*]
 set captures [lsort -command compare_inst_names [insts_of RM_IHPSG13_1P_256x64*]]
-set mask_width [ord::dbu_to_microns [[$mask getMaster] getWidth]]
 set table_height [ord::dbu_to_microns [[$mask getMaster] getHeight]]
 set table_y [expr {$core_y1 - $table_height}]
 set centre [expr {($core_x0 + $core_x1) / 2}]
-set mask_x [expr {$centre - $mask_width / 2}]
-place_macro -macro_name [$mask getName] -location [list $mask_x $table_y] -orientation R0 -exact
 set capture_width [ord::dbu_to_microns [[[lindex $captures 0] getMaster] getWidth]]
-place_macro -macro_name [[lindex $captures 0] getName] -orientation R0 -exact \
-    -location [list [expr {$mask_x - $table_gap - $capture_width}] $table_y]
-place_macro -macro_name [[lindex $captures 1] getName] -orientation R0 -exact \
-    -location [list [expr {$mask_x + $mask_width + $table_gap}] $table_y]
+set x [expr {ceil($core_x0 / $site_width) * $site_width}]
+foreach capture $captures {
+    place_macro -macro_name [$capture getName] -location [list $x $table_y] -orientation R0 -exact
+    set x [expr {ceil(($x + $capture_width + $table_gap) / $site_width) * $site_width}]
+}
+set mask_width [ord::dbu_to_microns [[$mask getMaster] getWidth]]
+set mask_x [expr {floor(($core_x1 - $mask_width) / $site_width) * $site_width}]
+place_macro -macro_name [$mask getName] -location [list $mask_x $table_y] -orientation R0 -exact
 
 # Add keep-outs and cut rows
 foreach table [concat $mask $captures] {
@@ -162,25 +170,24 @@ foreach lane $lanes {
     }
     lassign $best map_x0 map_x1
 
-    # Lane 0 shares its stretch with the test pins, which take the west half
-    if {$index == 0} {
-        set test_region [list $map_x0 [expr {($map_x0 + $map_x1) / 2 - 5}]]
-        set map_x0 [expr {($map_x0 + $map_x1) / 2 + 5}]
+    # Lane 2 shares its stretch with the test pins, which take the east half
+    if {$index == 2} {
+        set test_region [list [expr {($map_x0 + $map_x1) / 2 + 5}] $map_x1]
+        set map_x1 [expr {($map_x0 + $map_x1) / 2 - 5}]
     }
     set_io_pin_constraint -region top:$map_x0-$map_x1 -pin_names [ports_matching [list map${index}_*]]
 }
 
-# Clock and reset at the north centre. They run over u_mask on the upper
-# layers to the tree's root south of it.
+# Clock and reset at the north centre
 set_io_pin_constraint -region top:[expr {$centre - 10}]-[expr {$centre + 10}] \
     -pin_names [ports_matching {core_clk core_rst_n}]
 
-# Test pins above lane 0, west of its mapper pins
+# Test pins above lane 2, east of its mapper pins
 set_io_pin_constraint -region top:[lindex $test_region 0]-[lindex $test_region 1] \
     -pin_names [ports_matching {scan_* test_mode}]
 
 # Ring on the west edge, beside the strip
-set_io_pin_constraint -region left:[expr {$lanes_y1 + 10}]-[expr {$core_y1 - 10}] \
+set_io_pin_constraint -region left:[expr {$lanes_y1 + 10}]-[expr {$table_y - $halo - 10}] \
     -pin_names [ports_matching {ring_*}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
