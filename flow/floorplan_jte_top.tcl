@@ -36,14 +36,19 @@ set strip_area [expr {($cell_area * $growth + $table_area) / $utilization}]
 set south_rows 6
 set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 
-# The strip takes every row that the die-area goal leaves above the lanes.
-# The goal is the outline that 56% gives with the lanes at their own 56%
-# outline, and the lanes end denser than that, so the strip gets more than
-# its own 56% share (84 rows, 317.52 um, against 78).
+# Strip height
+# The die-area goal (the outline that 56% gives, with the lanes at their own
+# 56% outline) leaves 84 rows for the strip. With the tables off the middle,
+# that strip still overflowed in global routing after 40 congestion
+# iterations, so the strip keeps 1.5 times the height that 56% of its own
+# cells and tables would need, the height that routed in top run 9.
 set die_area_goal 6068300.0
-set strip_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]
+set goal_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]
 set strip_56 [expr {int(ceil($strip_area / $core_width / $row_height))}]
-puts [format "top strip %d rows, %d at 56%% of its own cells and tables" $strip_rows $strip_56]
+set routing_height 1.5
+set strip_rows [expr {int(ceil($routing_height * $strip_area / $core_width / $row_height))}]
+puts [format "top strip %d rows; %d at 56%% of its own cells and tables, %d inside the die-area goal" \
+    $strip_rows $strip_56 $goal_rows]
 
 set core_height [expr {($south_rows + $lane_rows + $strip_rows) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
