@@ -1091,16 +1091,23 @@ Top
 ---
 
 The partitions sit in orientation N on the south edge of the core at a pitch
-of 907.2 um. The three top SRAMs sit in a row on the north edge, in
-orientation N with their pins facing south: ``u_mask`` centred, and
-``u_capture0`` and ``u_capture1`` 100 um to its west and east, so that the gaps
-fall above lanes 1 and 2. The mapper pins of each lane take the widest free
-stretch of the north edge above that lane. Lane 0 shares its stretch with the
-test pins, which take its west half. ``core_clk`` and ``core_rst_n`` enter
-within 10 um of the north centre and cross ``u_mask`` on the upper layers to
-the root of the tree south of it. The receive pins of lane N lie on the south
-edge directly below the partition's own receive pins, and the ring pins on
-the west edge beside the strip.
+of 907.2 um. The three top SRAMs sit on the north edge, in orientation N with
+their pins facing south, away from the middle of the strip. Every net between
+the west and the east lanes crosses the middle, so the east-west routing
+demand peaks there, and a table there would take Metal1 to Metal4 from the
+top 130 um of the strip. ``u_capture0`` and ``u_capture1`` sit at the west end,
+100 um apart, beside the ring node that reads them, and ``u_mask`` at the east
+end. The mapper pins of each lane take the widest free stretch of the north
+edge above that lane. Lane 2 shares its stretch with the test pins, which
+take its east half. ``core_clk`` and ``core_rst_n`` enter within 10 um of the
+north centre. The receive pins of lane N lie on the south edge directly below
+the partition's own receive pins, and the ring pins on the west edge, below
+the capture buffers.
+
+The strip is 1.5 times the height that 56% of the top's own cells and tables
+would need (438.48 um). The die-area goal leaves 84 rows (317.52 um) for it,
+which overflowed in global routing (the record of the strip's redesign in
+runs/).
 
 The deskew controller, the bonded checker and the mask checker sit in the
 middle of the strip, the ring node at its west end and one mapper slice above
