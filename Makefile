@@ -57,8 +57,8 @@ comma := ,
 CI_FUNCTION := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Each part runs under make -k, so one failure still lets the others report.
-.PHONY: ci-function ci-lane ci-top ci-cases cases
-ci: ci-cases ci-function ci-lane ci-top
+.PHONY: ci-function ci-lane ci-top ci-cases cases unit-tests
+ci: ci-cases unit-tests ci-function ci-lane ci-top
 	@echo "ci: passed"
 
 ci-function:
@@ -98,6 +98,18 @@ clean-level:
 # Testbench cases from the reference model
 cases:
 	python3 model/make_cases.py
+
+# Request executor alone, with model lanes that can answer after its timeout
+# REGISTER_BUS_RTL can name another copy of the executor, such as an older one.
+UNIT_DIR ?= build/unit
+REGISTER_BUS_RTL ?= rtl/top/jte_register_bus.sv
+unit-tests:
+	@mkdir -p $(UNIT_DIR)
+	@echo "unit-tests: register bus from $(REGISTER_BUS_RTL)"
+	$(IVERILOG) -o $(UNIT_DIR)/register_bus.vvp -s register_bus_tb tests/register_bus/register_bus_tb.sv \
+	    rtl/common/jte_sync.sv $(REGISTER_BUS_RTL)
+	vvp -n $(UNIT_DIR)/register_bus.vvp | tee $(UNIT_DIR)/register_bus.log
+	@grep -q '^register_bus: PASS$$' $(UNIT_DIR)/register_bus.log
 
 # Check the model against itself and the committed cases against the model
 ci-cases:
