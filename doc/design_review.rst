@@ -190,6 +190,18 @@ medium where it fails at a limit, in a rare sequence or in one corner.
        counter, and the lane restarts when the counter moves again.
      - bench run ``bonded_minus`` (stop detected, restart when the clock
        returns)
+   * - L1
+     - Found after layout, in a reading of the executor. A lane access that
+       times out answers status 4 and returns to idle. If the lane's reply
+       then arrives while a later access to the same lane waits, that access
+       takes it as its own and returns the earlier address's data with status
+       0, and its own request was dropped by the still busy lane.
+     - medium
+     - The executor marks a lane that owes a reply, drops the late reply when
+       it arrives, and issues a new access to that lane only once the mark is
+       clear, within the same 256-cycle limit from the take.
+     - unit test of the executor ``make unit-tests`` (cases a to c, and an
+       assertion that no request reaches a lane that owes a reply)
 
 The review also worked through the following and found them sound: the elastic
 buffer depth (about 75 of 256 words at 64 words of skew), the 11.95 ns lane
