@@ -110,5 +110,30 @@ A2, tables off the middle
 
    A2 placed: the logic fills the middle of the strip at full height.
 
-A2 is the floorplan of the flow (commit 47900c5). No RTL change was needed to
-reach this point, so none was made.
+A2 then ran through the flow's own clock tree and global route stages
+(``make grt`` at 6 threads). The tree stage ended at +0.046 ns setup, but
+global routing was still in its extra congestion iterations (57 of 100, about
+a minute each) 28 minutes after it began, and was stopped there. The router
+prints no overflow until it ends, so the last figure is the 689 of the quick
+route.
+
+
+Result
+======
+
+None of the three attempts routed the 84-row strip that the die-area goal
+allows. The flow keeps the tables off the middle (A2), which lowered the peak
+demand from 863 to 742 nets and the quick route's overflow from 10,753 to
+689, with the strip at 1.5 times its 56% height (438.48 um), the height
+that routed in top run 9. The die stays 3,656.64 x 1,780.38 um
+(6,510,209 um2), 7.3% over the goal, which remains open.
+
+What limits the strip is the demand that crosses the middle: about 200 lane
+nets and 540 nets of the top's own logic at 317.52 um, against roughly
+1,000 usable horizontal tracks with the grid's straps on Metal5. Lower demand
+needs a change of the data flow, such as narrower register read data from
+the units that combine lanes, or the failure counters and result queues of
+each lane moved into the lane, which changes the lane's ports. Such a change
+was not attempted here. Per-lane placement groups (A1) would be the next
+placement step if the placer's divergence can be avoided, for example with a
+lower target density in the groups.
