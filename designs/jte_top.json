@@ -131,7 +131,8 @@
       "+test=capture",
       "+test=tie",
       "+test=limits",
-      "+test=reset_race"
+      "+test=reset_race",
+      "+test=bond_restart"
     ]
   },
   "spec": "doc/specification.rst",
