@@ -104,3 +104,31 @@ ci-cases:
 	python3 model/selftest.py
 	python3 model/make_cases.py --out $(CI_OUT)/cases
 	diff -r --exclude=.gitkeep tests/cases $(CI_OUT)/cases
+
+# Equivalence of mutant survivors, outside CI
+# Each mutation is proved against the original module, and a mutation that changes the outputs
+# must fail the same proof.
+EQUIVALENCE_PROOFS := tie_process_trim tie_process_error rx_rptr_gray rx_sync_rptr rx_dsk_framed
+EQUIVALENCE_BAD := tie_process_trim tie_process_error rx_rptr_gray
+.PHONY: equivalence
+equivalence:
+	@status=0; \
+	for proof in $(EQUIVALENCE_PROOFS); do \
+		python3 tests/equivalence/prove.py $$proof || status=1; \
+	done; \
+	for proof in $(EQUIVALENCE_BAD); do \
+		python3 tests/equivalence/prove.py $$proof --patch tests/equivalence/$${proof}_bad.patch --expect fail || status=1; \
+	done; \
+	exit $$status
+
+# Capture past 65,536 sample periods, outside CI (about two minutes of simulation)
+LONG_BENCH := build/long_bench
+.PHONY: capture-wrap
+capture-wrap:
+	@mkdir -p $(LONG_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		--Mdir $(LONG_BENCH) --top-module jte_tb -o bench -DFUNCTIONAL -Itb $(SRAM_MODELS) tests/scan/sg13g2_slgcp_1.v \
+		$(RTL_jte_top) tb/jte_tb.sv \
+		> $(LONG_BENCH)/build.log 2>&1
+	$(LONG_BENCH)/bench +test=capture_wrap +period_ns=7.272 | tee $(LONG_BENCH)/capture_wrap.log
+	@tail -1 $(LONG_BENCH)/capture_wrap.log | grep -qx "BENCH PASS"

@@ -1,0 +1,1 @@
+    // Nothing assumed: any clock, any reset, any register traffic
