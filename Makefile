@@ -121,7 +121,9 @@ equivalence:
 	done; \
 	exit $$status
 
-# Capture past 65,536 sample periods, outside CI (about two minutes of simulation)
+# Capture past 65,536 sample periods, outside CI
+# The build takes about 34 minutes on one thread and the run about 100 s. Verilator prints its
+# own report after the verdict, so the log is searched rather than its last line.
 LONG_BENCH := build/long_bench
 .PHONY: capture-wrap
 capture-wrap:
@@ -131,4 +133,4 @@ capture-wrap:
 		$(RTL_jte_top) tb/jte_tb.sv \
 		> $(LONG_BENCH)/build.log 2>&1
 	$(LONG_BENCH)/bench +test=capture_wrap +period_ns=7.272 | tee $(LONG_BENCH)/capture_wrap.log
-	@tail -1 $(LONG_BENCH)/capture_wrap.log | grep -qx "BENCH PASS"
+	@grep -qx "BENCH PASS" $(LONG_BENCH)/capture_wrap.log && ! grep -q "BENCH FAIL" $(LONG_BENCH)/capture_wrap.log

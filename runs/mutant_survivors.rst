@@ -42,35 +42,130 @@ Checks added
 The mapper run grew from 305.20 to 312.68 us of simulated time and the
 limits run from 738.58 to 740.50 us; the other runs are unchanged.
 
-Survivors left
---------------
+Survivors after the first change
+--------------------------------
 
-These rest on reading the RTL, not on a proof.
+The change above left eight survivors, listed below with the answer that each
+got since. The draw of sign-off 1.6d at the current commit (after the register
+bus change for late lane replies) has the same eight at both levels. The top's
+draw set aside mutant 20 (``owed`` of the register bus) by rule, and no new
+survivor appeared.
 
-- ``u_regs.rb_wdata`` never reset (lane 9): it is loaded on every accepted
-  request and read only with the request strobes; between requests it
-  reaches only the idle data pins of an SRAM.
-- ``u_rx.rptr_gray`` never reset (lane 29) and ``u_sync_rptr.stage1`` never
-  reset (top 29): the pointer is cleared on the first core edge of a read
-  reset, and the synchronizer that reads it is held in reset from that moment
-  for at least two lane edges, at which it samples 0. Only ``test_mode`` = 1
-  would show a difference.
-- ``u_measure.u_tie.process_error`` never reset (lane 94): the internal reset
-  stays low for at least two core edges after a raw reset, and the flop's
-  input and every reader are reset themselves. Only ``test_mode`` = 1 would
-  show a difference.
-- ``u_rx.dsk_framed`` never reset (lane 99): it differs only at the lane pin,
-  between a core reset and the next core edge, while the top's input register
-  is held in the same reset. Only a bench of the lane alone could see it.
-- ``process_trim`` stuck at 0 in the trim logic (top 93): it matters only when
-  two loop ticks come in consecutive cycles, and ticks are 128 running cycles
-  apart.
-- The upper half of the capture period counter (top 103) first moves after
-  65,536 sample periods, about 61 ms of simulated time; the longest run is
-  2.8 ms. Not reached.
-- ``u_deskew.lead_phase`` not cleared in LATCH (top 110): it shows only if LEAD
-  is interrupted, by a lane loss or by clearing BOND_CONTROL, in its second,
-  fourth or sixth cycle, which no pin can place to the cycle. Not reached.
+.. list-table::
+   :header-rows: 1
 
-The frequency loop's checks allow 8 steps, so they would not see errors in
-the low bits of the trim. That gap is open.
+   * - Survivor
+     - Answer
+     - Tool and result
+   * - top 110, ``u_deskew.lead_phase`` not cleared in LATCH
+     - New bench run ``bond_restart``: lane 3 is reset 42 to 46 core cycles
+       after an aligned BOND_CONTROL write, then restarted with a lead of 10 or
+       50 words. Lane 0 lags, so the lead state ends in its second cycle, and
+       the reset 44 cycles after the write meets that cycle. Every try must lock
+       with no alignment error and the new leads.
+     - Verilator, real RTL: ``BENCH PASS`` (686 us, 3.1 s). RTL with the
+       LATCH clear removed: ``DESKEW_ALIGN_ERRORS after a lane reset 44 cycles
+       into bonding (0004) reads 00000001, expected 00000000``, ``BENCH FAIL 4
+       checks failed in bond_restart``
+   * - top 103, upper half of the capture period never incremented
+     - Run ``capture_wrap``: capture of lane 0 is enabled, the core clock runs
+       at 0.25 ns for 8,388,864 cycles with every lane held, and the first
+       three entries must carry the period that the bench counts (65,546 to
+       65,552). It takes 122 s of simulation, three times the bench's whole
+       budget, so it is not in the bench's runs and runs as ``make
+       capture-wrap``, outside CI
+     - Verilator, real RTL: ``capture entry 0 0001000c00000000, period field
+       65548, bench count 65546 to 65551``, ``BENCH PASS``. RTL with ``+ 16'd0``:
+       ``capture entry 0 has period 12, 65546 to 65551 core cycles / 128 since
+       the enable``, ``BENCH FAIL 3 checks failed in capture_wrap``
+   * - top 93, ``process_trim`` stuck at 0 in the upper trim update
+     - Proof ``tie_process_trim`` on ``jte_tie``, with no assumption
+     - sby, smtbmc yices, k-induction to depth 10: ``successful proof by
+       k-induction``, ``DONE (PASS, rc=0)``
+   * - lane 94, ``u_measure.u_tie.process_error`` never reset
+     - Proof ``tie_process_error`` on ``jte_tie``. Assumed: the reset stays low
+       for at least two clock cycles, as the core reset synchronizer of the
+       lane gives in functional mode
+     - sby, smtbmc yices, k-induction to depth 10: ``DONE (PASS, rc=0)``
+   * - lane 29, ``u_rx.rptr_gray`` never reset
+     - Proof ``rx_rptr_gray`` on ``jte_lane_rx``. Assumed: ``test_mode`` and
+       ``scan_en`` are 0, and each reset rises only after two edges of its own
+       clock and never on an edge, as the lane's reset synchronizers give
+     - sby, multiclock, smtbmc yices, k-induction to depth 8: ``DONE (PASS,
+       rc=0)``
+   * - top 29, ``u_sync_rptr.stage1`` never reset (in lane 3)
+     - Proof ``rx_sync_rptr`` on ``jte_lane_rx``, same assumptions
+     - Open: ``returned FAIL for induction``, ``DONE (UNKNOWN, rc=4)``
+   * - lane 99, ``u_rx.dsk_framed`` never reset
+     - Proof ``rx_dsk_framed`` on ``jte_lane_rx``, same assumptions, with
+       ``dsk_framed`` compared only while ``core_rst_n`` is high
+     - Open: ``returned FAIL for induction``, ``DONE (UNKNOWN, rc=4)``
+   * - lane 9, ``u_regs.rb_wdata`` never reset
+     - None yet
+     - Open
+
+How the proofs are built
+------------------------
+
+``tests/equivalence/prove.py NAME`` applies ``NAME.patch`` to a copy of the RTL
+under ``build/equivalence``, so that the copy differs from the original by
+exactly the mutation that sign-off describes. Yosys (``read_slang``) reads both
+copies, and every register of the module becomes an output, so the miter
+compares the whole state in every step and not only the ports. ``NAME.sv``
+holds the assumptions and the few comparisons that are qualified (the mutated
+register while its reset acts). Every register starts at 0, as in sign-off's
+own proofs. In ``jte_lane_rx`` the framer, descrambler, PRBS checker and
+receive registers are cut: their outputs are shared free inputs and their
+inputs are compared. The elastic SRAM is a box whose inputs, idle data pins
+included, are compared in every step. The ``dsk_framed`` proof keeps the
+descrambler, whose reset holds ``clear_framed`` at 0. ``jte_tie`` has one
+clock, and its asynchronous reset is modelled by ``async2sync``.
+``jte_lane_rx`` runs with ``multiclock on``.
+
+``make equivalence`` runs every proof, then each of ``tie_process_trim``,
+``tie_process_error`` and ``rx_rptr_gray`` against a mutation that changes an
+output right after reset (``NAME_bad.patch``: ``acquiring`` reset to 1,
+``tie_valid`` reset to 1, ``dsk_spare`` reset to 1), which must fail. All
+three fail in the base case (``returned FAIL for basecase``, ``DONE (FAIL,
+rc=2)``). The target fails while the two open proofs stay undecided.
+
+Caught fractions
+----------------
+
+``signoff run ... --only bench,mutants`` at the current commit, before and
+after the ``bond_restart`` run was added to the top's runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw "all", caught
+     - Draw "control", caught
+   * - jte_top
+     - 29/30 to 29/30
+     - 17/20 to 18/20
+   * - jte_lane
+     - 28/30 (not run again)
+     - 18/20 (not run again)
+
+Mutant 110 is now caught by ``bond_restart``. The top's survivors are 29, 93
+and 103. The mutant check took 2,669 s on one thread, against 1,455 s on two
+before. Sign-off does not read the proofs, so the lane's figures can only move
+with a bench run that catches one of its survivors. The lane's runs did not change,
+and the lane was not run again.
+
+What remains open
+-----------------
+
+- Lane 9 (``rb_wdata`` never reset). Its readers are in the measurement,
+  receive and stimulus units, so a proof needs most of the lane or a
+  non-interference proof of each unit. Neither was written.
+- Top 29 and lane 99. Induction to depth 8 finds unreachable states, so each
+  proof needs helper invariants (the write pointer and the fill are 0 while a
+  restart runs, and the lane's reset counter) or a deeper induction.
+- Top 103 is caught only by ``make capture-wrap``, which sign-off does not run.
+  The target's own build was run once on the real RTL (``capture entry 0
+  0001000c00000000, period field 65548``, ``BENCH PASS``, 98 s), but its
+  verdict check then read Verilator's closing report as the last line and
+  failed. The check was changed to search the log and was not run again.
+- The bench now has eleven runs of the twelve that sign-off allows.
