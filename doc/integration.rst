@@ -8,9 +8,10 @@ You place it on the chip in orientation N, with the lanes facing the SerDes
 below, the mappers above and the register ring to the west. The block routes
 on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
-The figures below come from lane run 19 and top run 9, the last runs that
-passed sign-off at both levels. Each table names the run behind its figures,
-so that the release build can refresh them in place.
+The figures below come from lane run 19 and top run 9, and the pin table
+from top run 10, whose capture buffers and mask table moved to the ends of
+the strip and whose test pins moved above lane 2. Each table names the run
+behind its figures.
 
 
 Outline and placement
@@ -47,20 +48,20 @@ south edges and from the south end of the west edge.
 ============ ========================================================= ======== ====================== ==========
 Edge         Pins                                                      Layer    Span (um)              Run
 ============ ========================================================= ======== ====================== ==========
-south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   748.32 to 844.32       top run 9
+south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   748.32 to 844.32       top run 10
              ``lane_rst_n0``, ``lane_clk0``
-south        the same for lane 1                                       Metal4   1,655.52 to 1,751.52   top run 9
-south        the same for lane 2                                       Metal4   2,562.72 to 2,658.72   top run 9
-south        the same for lane 3                                       Metal4   3,469.92 to 3,565.92   top run 9
-north        ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``,       Metal4   297.12 to 371.52       top run 9
+south        the same for lane 1                                       Metal4   1,655.52 to 1,751.52   top run 10
+south        the same for lane 2                                       Metal4   2,562.72 to 2,658.72   top run 10
+south        the same for lane 3                                       Metal4   3,469.92 to 3,565.92   top run 10
+north        ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``,       Metal4   2,289.12 to 2,718.72   top run 10
              ``test_mode``
-north        ``map0_cn[15:0]``, ``map0_valid``, ``map0_ready``,        Metal4   681.12 to 724.32       top run 9
+north        ``map0_cn[15:0]``, ``map0_valid``, ``map0_ready``,        Metal4   858.72 to 901.92       top run 10
              ``map0_fp``
-north        the same for client 1                                     Metal4   1,566.72 to 1,609.92   top run 9
-north        ``core_rst_n``, ``core_clk``                              Metal4   1,835.52 to 1,837.92   top run 9
-north        the same for client 2                                     Metal4   2,046.72 to 2,089.92   top run 9
-north        the same for client 3                                     Metal4   2,932.32 to 2,975.52   top run 9
-west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,345.68 to 1,419.18   top run 9
+north        the same for client 1                                     Metal4   1,768.32 to 1,811.52   top run 10
+north        ``core_rst_n``, ``core_clk``                              Metal4   1,835.52 to 1,837.92   top run 10
+north        the same for client 2                                     Metal4   1,845.12 to 1,888.32   top run 10
+north        the same for client 3                                     Metal4   2,752.32 to 2,795.52   top run 10
+west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,345.68 to 1,419.18   top run 10
              ``ring_out_data[15:0]``, ``ring_out_valid``,
              ``ring_rst_n``, ``ring_clk``
 ============ ========================================================= ======== ====================== ==========
@@ -71,7 +72,7 @@ Within each south group the SerDes pins come first, then ``lane_rst_nN`` and
 ``ring_rst_n`` and ``ring_clk``. Place lane N's SerDes and CDR below the
 partition that receives it.
 
-The table was read from the final database of top run 9 with
+The table was read from the final database of top run 10 with
 ``make pin-sides``, which runs ``scripts/pin_sides.tcl`` on the final database
 of each level. The script groups the block pins by bus, edge and layer and
 prints the span of their centres along the edge. Exact pin shapes are in the

@@ -444,6 +444,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.2%
      - Lane runs 18 and 19
+   * - jte_lane
+     - Run 20, rebuilt from an empty build folder; the ECO loads the saved global routes; sign-off
+     - final, GDS; sign-off PASS
+     - +0.162 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.2%
+     - Lane run 20 and top run 10
    * - jte_top
      - First synthesis
      - synthesis
@@ -615,6 +625,46 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 37.9%
      - Top run 9
    * - jte_top
+     - Scratch A0, tables centred, 84-row strip of the die-area goal
+     - quick global route (10 iterations)
+     - -1.88
+     - -435.32
+     -
+     - 10,753
+     -
+     - 49.4%
+     - Top strip, from data flow
+   * - jte_top
+     - Scratch A1, per-lane placement groups
+     - global placement stopped (GPL-0301, then GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top strip, from data flow
+   * - jte_top
+     - Scratch A2, tables off the middle, 84-row strip
+     - quick global route (10 iterations); the flow's global route stopped in iteration 57
+     - -0.77
+     - -16.21
+     -
+     - 689
+     -
+     - 48.9%
+     - Top strip, from data flow
+   * - jte_top
+     - Run 10, rebuilt on the views of lane run 20, tables off the middle of the strip; sign-off
+     - final, GDS; sign-off TOP_VERDICT
+     - TOP_SETUP_ROW
+     - 0
+     - TOP_HOLD_ROW
+     - 0
+     - 0 markers; TOP_DRC_ROW in sign-off
+     - 37.8%
+     - Lane run 20 and top run 10
+   * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted
      - +0.247
@@ -643,4 +693,5 @@ the fix for each run that decided something. Lane run 16 passes sign-off
 3 to 5); the whole sign-off of top run 5 fails. Lane run 17 and top run 8
 were built by ``make signoff`` from an empty build folder. Lane run 19 was built
 by ``make final`` from the placed database of lane run 17, and top run 9 from
-the top's synthesis of top run 8.
+the top's synthesis of top run 8. Lane run 20 and top run 10 were rebuilt from
+an empty build folder; their record gives the commits.

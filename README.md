@@ -15,7 +15,7 @@ per stage, driven by make.
 The figures come from lane run 20 and top run 10, rebuilt from an empty build folder with
 `THREADS=8` (the lane at commit 47900c5, the top at commit 66be2a6; sign-off and the own checks at
 commit 96b5ff5; runs/clean_rebuild_runs_20_10.rst). The lane partition `jte_lane` passes sign-off
-(`SIGNOFF_LANE`). The top `jte_top` reads the lane as a signed-off block (`SIGNOFF_TOP`): every
+(`SIGNOFF PASS`, 28 checks). The top `jte_top` reads the lane as a signed-off block (`SIGNOFF_TOP`): every
 check passes except its die-area goal, which stays open. See "Closed and open" below.
 
 ## Targets and measured results
@@ -26,16 +26,16 @@ recorded in runs/. Top figures rest on the lane's abstract views. Slow corner is
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane LANE_SETUP; top TOP_SETUP | sign-off of lane 20 and top 10 |
-| hold, slow and fast, both modes | slack >= 0 | lane LANE_HOLD; top TOP_HOLD; flat timing +0.031 ns (func) and +0.010 ns (shift), fast corner | sign-off; make checks |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.162 ns; top TOP_SETUP | sign-off of lane 20 and top 10 |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.056 ns; top TOP_HOLD; flat timing +0.031 ns (func) and +0.010 ns (shift), fast corner | sign-off; make checks |
 | core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.65 ns at most; skew 0.475 ns in each lane, 0.264 ns in the top | make checks (flat, top run 10) |
 | core_clk skew across the block | <= 0.8 ns | 0.607 ns | make checks (flat, top run 10) |
 | lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.51 ns at the block (built to about 2.5 ns for shift-mode port skew) / 0.061 ns | make checks (flat, top run 10) |
 | Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.427 / 0.743 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 20, top run 10) |
 | utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,143,957 um2 against 1,168,843 um2; top 37.8%, die 6,510,209 um2 against 6,064,770 um2 (open) | make check-utilization |
 | die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,510,209 um2 (open) | sign-off goals |
-| static IR drop | 1.5% per level | LANE_IR; TOP_IR | sign-off of both |
-| power, typical | - | LANE_POWER; TOP_POWER (four lanes included) | sign-off of both |
+| static IR drop | 1.5% per level | lane 0.11%; TOP_IR | sign-off of both |
+| power, typical | - | lane 33.18 mW; TOP_POWER (four lanes included) | sign-off of both |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
 | cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
 | SRAMs | 15 | 15 | |
