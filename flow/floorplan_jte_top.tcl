@@ -94,10 +94,14 @@ set table_height [ord::dbu_to_microns [[$mask getMaster] getHeight]]
 set table_y [expr {$core_y1 - $table_height}]
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set capture_width [ord::dbu_to_microns [[[lindex $captures 0] getMaster] getWidth]]
-set x [expr {ceil($core_x0 / $site_width) * $site_width}]
+# The first buffer sits flush with the core's west edge, which lies on the
+# site grid. Rounded up from it, 28.8 / 0.48 came out one site further east
+# in top run 10, and the one-site stubs of row left beside the buffer's halo
+# took lone fill_1 cells, whose pSD is under the deck's minimum area (pSD.k).
+set x $core_x0
 foreach capture $captures {
     place_macro -macro_name [$capture getName] -location [list $x $table_y] -orientation R0 -exact
-    set x [expr {ceil(($x + $capture_width + $table_gap) / $site_width) * $site_width}]
+    set x [expr {ceil(($x + $capture_width + $table_gap) / $site_width - 1e-6) * $site_width}]
 }
 set mask_width [ord::dbu_to_microns [[$mask getMaster] getWidth]]
 set mask_x [expr {floor(($core_x1 - $mask_width) / $site_width) * $site_width}]

@@ -42,6 +42,18 @@ Final stage::
     slack hold  lane_clk  fast_1p32V_m40C  worst    0.046
     utilization 57.2% of 1118010 um2
 
+Sign-off of lane run 20 (``signoff run signoff/jte_lane.toml --record -j 5``)::
+
+    PASS  slack        36 of 36 items passed, 632 s
+    PASS  mutants      2 of 2 items passed, 1782 s
+    PASS  drc          3 of 3 items passed, 1604 s
+    SIGNOFF PASS jte_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.162 ns, hold +0.056 ns (func, fast corner), 33.18 mW,
+IR drop 0.109%, port skew 0.347 ns, clock skew 0.490 ns, mutants 93.3% and
+90.0% caught. The lock comparison did not apply in the clone that ran the build,
+and ``signoff lock`` in the working checkout gives ``LOCK PASS``.
+
 Top run 10
 ==========
 
@@ -70,3 +82,46 @@ routes were not exercised by a setup repair in this run.
    :alt: Global-route congestion of top run 10
 
    Top run 10 at global route: no cell with overflow.
+
+Sign-off of top run 10
+======================
+
+The first sign-off of the top was started beside the lane's and stopped,
+because its LVS check reads the lane's verdict and found none yet
+(``error inside/jte_lane: nothing shows that this macro is clean``). It ran
+again once the lane's sign-off had ended (``signoff run signoff/jte_top.toml
+--record -j 14``)::
+
+    PASS  lvs          12 of 12 items passed, 811 s
+    FAIL  drc          3 of 4 items passed, 3061 s
+            fail rule/pSD.k: 2 of 'Min. pSD area (µm²) = 0.25' at (29.04, 1648.08) in jte_top, (29.04, 1640.52) in jte_top
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 6.5102e+06 (at most 6.0683e+06)
+    SIGNOFF FAIL jte_top (not signed off): 27 passed; failed: drc; open: goals; not applicable: lock, frozen, rebuilt, faults, record
+
+Its figures: setup +0.642 ns, hold +0.044 ns, 163.21 mW, IR drop 0.058%,
+port skew 0.134 ns, mutants 96.7% and 90.0% caught.
+
+Both markers lie at x = 29.04 um, in rows 86 and 87 just below capture
+buffer 0. The final database holds a ``sg13g2_fill_1`` at x = 28.8 um in
+each of rows 84 to 87, and the buffer starts at x = 29.28 um, one site east
+of the core's west edge. The floorplan rounded 28.8 / 0.48 up to 61 sites,
+so the rows cut round the buffer's halo kept a stub of one site at the core
+edge, and each stub took a lone fill cell whose pSD area is below the rule.
+The floorplan now places the first buffer at the core's edge itself. The top
+has not been rebuilt with that change, so the markers stay open in
+signoff/pending.
+
+Own checks (``make -k checks THREADS=4``) on lane run 20 and top run 10::
+
+    ok   gray buses slow: every spread within 1.0 ns and every delay within 6.0 ns
+    ok   clocks: every insertion and skew within its limit
+    ok   flat timing func slow / func fast / shift slow / shift fast
+    jte_top       37.8% of   1660046 um2; die 6510209 um2 against the outline's 6064770 um2  FAIL
+    ok   xcheck: 51 control outputs and ring_out_valid known from the middle of reset on
+    ok   scan: every chain shifts its pattern in exactly its length
+
+Flat timing: func setup +0.425 ns (slow), hold +0.031 ns (fast); shift hold
++0.010 ns (fast). core_clk skew 0.475 ns in each lane and 0.607 ns across the
+block, lane_clk insertion 2.51 ns. ``make handoff`` was not run on this
+build.

@@ -656,12 +656,12 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - Top strip, from data flow
    * - jte_top
      - Run 10, rebuilt on the views of lane run 20, tables off the middle of the strip; sign-off
-     - final, GDS; sign-off TOP_VERDICT
-     - TOP_SETUP_ROW
+     - final, GDS; sign-off FAIL (DRC pSD.k, 2 markers; die goal open)
+     - +0.642 (sign-off)
      - 0
-     - TOP_HOLD_ROW
+     - +0.044 (sign-off)
      - 0
-     - 0 markers; TOP_DRC_ROW in sign-off
+     - 0 markers; 2 in sign-off
      - 37.8%
      - Lane run 20 and top run 10
    * - jte_top

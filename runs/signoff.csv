@@ -1,29 +1,29 @@
 name,figure,value
 jte_lane,bench_lane_gbps,10.71
-jte_lane,cell_area_um2,463438
+jte_lane,cell_area_um2,465983
 jte_lane,core_area_um2,1.11801e+06
 jte_lane,die_area_um2,1.14396e+06
 jte_lane,excepted_endpoints,188
 jte_lane,exceptions,21
-jte_lane,hold_slack_ns,0.012639
+jte_lane,hold_slack_ns,0.056405
 jte_lane,max_delays_ns,6
 jte_lane,period_ns,7.272
-jte_lane,power_mw,33.0917
-jte_lane,setup_slack_ns,0.062516
+jte_lane,power_mw,33.1822
+jte_lane,setup_slack_ns,0.16188
 jte_lane,synth_cells,23240
-jte_lane,timed_endpoints,17623
-jte_lane,wire_length_um,1.61876e+06
+jte_lane,timed_endpoints,17627
+jte_lane,wire_length_um,1.61928e+06
 jte_top,bench_lane_gbps,10.71
-jte_top,cell_area_um2,392919
+jte_top,cell_area_um2,391081
 jte_top,core_area_um2,6.35324e+06
 jte_top,die_area_um2,6.51021e+06
 jte_top,excepted_endpoints,644
 jte_top,exceptions,11
-jte_top,hold_slack_ns,0.014839
+jte_top,hold_slack_ns,0.04449
 jte_top,max_delays_ns,6
 jte_top,period_ns,7.272
-jte_top,power_mw,162.75
-jte_top,setup_slack_ns,0.615247
-jte_top,synth_cells,15583
-jte_top,timed_endpoints,15185
-jte_top,wire_length_um,2.26272e+06
+jte_top,power_mw,163.209
+jte_top,setup_slack_ns,0.641593
+jte_top,synth_cells,15588
+jte_top,timed_endpoints,15210
+jte_top,wire_length_um,2.20179e+06

@@ -15,8 +15,9 @@ per stage, driven by make.
 The figures come from lane run 20 and top run 10, rebuilt from an empty build folder with
 `THREADS=8` (the lane at commit 47900c5, the top at commit 66be2a6; sign-off and the own checks at
 commit 96b5ff5; runs/clean_rebuild_runs_20_10.rst). The lane partition `jte_lane` passes sign-off
-(`SIGNOFF PASS`, 28 checks). The top `jte_top` reads the lane as a signed-off block (`SIGNOFF_TOP`): every
-check passes except its die-area goal, which stays open. See "Closed and open" below.
+(`SIGNOFF PASS`, 28 checks). The top `jte_top` reads the lane as a signed-off block and gives `SIGNOFF FAIL`: 27 checks
+pass, its die-area goal is open, and DRC found 2 pSD.k markers beside capture buffer 0, whose
+cause is fixed in the floorplan (commit after 5adb990) but not yet rebuilt. See "Closed and open" below.
 
 ## Targets and measured results
 
@@ -26,16 +27,17 @@ recorded in runs/. Top figures rest on the lane's abstract views. Slow corner is
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.162 ns; top TOP_SETUP | sign-off of lane 20 and top 10 |
-| hold, slow and fast, both modes | slack >= 0 | lane +0.056 ns; top TOP_HOLD; flat timing +0.031 ns (func) and +0.010 ns (shift), fast corner | sign-off; make checks |
+| DRC markers | 0 | lane 0; top 2 (pSD.k, open) | sign-off of lane 20 and top 10 |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.162 ns; top +0.642 ns | sign-off of lane 20 and top 10 |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.056 ns; top +0.044 ns; flat timing +0.031 ns (func) and +0.010 ns (shift), fast corner | sign-off; make checks |
 | core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.65 ns at most; skew 0.475 ns in each lane, 0.264 ns in the top | make checks (flat, top run 10) |
 | core_clk skew across the block | <= 0.8 ns | 0.607 ns | make checks (flat, top run 10) |
 | lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.51 ns at the block (built to about 2.5 ns for shift-mode port skew) / 0.061 ns | make checks (flat, top run 10) |
 | Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.427 / 0.743 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 20, top run 10) |
 | utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,143,957 um2 against 1,168,843 um2; top 37.8%, die 6,510,209 um2 against 6,064,770 um2 (open) | make check-utilization |
 | die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,510,209 um2 (open) | sign-off goals |
-| static IR drop | 1.5% per level | lane 0.11%; TOP_IR | sign-off of both |
-| power, typical | - | lane 33.18 mW; TOP_POWER (four lanes included) | sign-off of both |
+| static IR drop | 1.5% per level | lane 0.11%; top 0.058% | sign-off of both |
+| power, typical | - | lane 33.18 mW; top 163.21 mW (four lanes included) | sign-off of both |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
 | cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
 | SRAMs | 15 | 15 | |
@@ -52,12 +54,16 @@ session until the saved guides were loaded; runs/eco_rsz0074.rst).
 
 Open, each with its figure in signoff/pending:
 
+- The top's sign-off fails DRC on 2 pSD.k markers (minimum pSD area) at x = 29.04 um, beside
+  capture buffer 0: it was placed one site east of the core's west edge by a rounding error, and
+  the one-site stubs of row left there took lone fill cells. The floorplan now places it flush;
+  the top has not been rebuilt with that fix.
 - The top's die is 6,510,209 um2 against its goal of 6,068,300 um2 (7.3% over). The tables now
   sit off the middle of the strip, which lowered the routing demand there, but three attempts at
   the 317.52 um strip that the goal allows did not route, and the strip stays 438.48 um
   (runs/top_strip_redesign.rst).
 
-Also open, outside signoff/pending: TOP_OPEN_NOTE Of the eight mutant survivors, the top's
+Also open, outside signoff/pending: the top's DRC (2 pSD.k markers, listed in signoff/pending, next to be rebuilt); the release 1.0 has not been made, because the top is not signed off. Of the eight mutant survivors, the top's
 `lead_phase` mutant is now caught by the bench run `bond_restart`, the capture period's upper
 half by `make capture-wrap` (outside sign-off's runs, 100 to 120 s of simulation), and three are
 proved equivalent with sby; `u_sync_rptr.stage1` (top 29) and `dsk_framed` (lane 99) remain
