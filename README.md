@@ -17,7 +17,7 @@ The figures come from lane run 20 and top run 10, rebuilt from an empty build fo
 commit 96b5ff5; runs/clean_rebuild_runs_20_10.rst). The lane partition `jte_lane` passes sign-off
 (`SIGNOFF PASS`, 28 checks). The top `jte_top` reads the lane as a signed-off block and gives `SIGNOFF FAIL`: 27 checks
 pass, its die-area goal is open, and DRC found 2 pSD.k markers beside capture buffer 0, whose
-cause is fixed in the floorplan (commit after 5adb990) but not yet rebuilt. See "Closed and open" below.
+cause is fixed in the floorplan script but not yet rebuilt. See "Closed and open" below.
 
 ## Targets and measured results
 
@@ -63,7 +63,10 @@ Open, each with its figure in signoff/pending:
   the 317.52 um strip that the goal allows did not route, and the strip stays 438.48 um
   (runs/top_strip_redesign.rst).
 
-Also open, outside signoff/pending: the top's DRC (2 pSD.k markers, listed in signoff/pending, next to be rebuilt); the release 1.0 has not been made, because the top is not signed off. Of the eight mutant survivors, the top's
+Also open, outside signoff/pending: release 1.0 has not been made, because the top is not
+signed off. `make signoff` ran as its separate steps in one build folder, and the lane's ECO
+stage ran again there after the ECO fix (runs/clean_rebuild_runs_20_10.rst). Of the eight mutant
+survivors, the top's
 `lead_phase` mutant is now caught by the bench run `bond_restart`, the capture period's upper
 half by `make capture-wrap` (outside sign-off's runs, 100 to 120 s of simulation), and three are
 proved equivalent with sby; `u_sync_rptr.stage1` (top 29) and `dsk_framed` (lane 99) remain
