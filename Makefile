@@ -78,18 +78,27 @@ ci-top:
 	signoff run signoff/jte_top.toml --early build/jte_top/1_synth.v -j $(THREADS) --out $(CI_OUT)/top_early
 
 # Sign-off of both levels from a clean build, then the project's own checks
-# The lane runs first because the top reads its views and its sign-off
-# result. A failing verdict does not stop the later levels and checks, but
-# the target fails. SIGNOFF_FLAGS passes more options to signoff run, such as
-# --record.
+# The lane's sign-off runs beside the top's layout, and the own checks beside
+# the top's sign-off, since neither reads the other's output. The top's
+# sign-off waits for the lane's, because its LVS reads the lane's verdict.
+# Each sign-off writes its lines to build/signoff/LEVEL.log, printed when it
+# ends. A failing verdict does not stop the later levels and checks, but the
+# target fails. SIGNOFF_FLAGS passes more options to signoff run, such as
+# --record; SIGNOFF_JOBS is its job count while a layout or the checks run
+# beside it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 signoff:
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
 	$(MAKE) final LEVEL=jte_lane || exit 1; \
-	signoff run signoff/jte_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/jte_lane || status=1; \
-	$(MAKE) final LEVEL=jte_top || exit 1; \
-	signoff run signoff/jte_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/jte_top || status=1; \
+	signoff run signoff/jte_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/jte_lane \
+	    > build/signoff/jte_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) final LEVEL=jte_top || { wait $$lane; cat build/signoff/jte_lane.log; exit 1; }; \
+	wait $$lane || status=1; cat build/signoff/jte_lane.log; \
+	signoff run signoff/jte_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/jte_top \
+	    > build/signoff/jte_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k checks || status=1; \
+	wait $$top || status=1; cat build/signoff/jte_top.log; \
 	exit $$status
 
 clean-level:

@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
 }
 set added {}
 global_route -start_incremental
+# Load the saved global routes into the router, as the ECO rounds do
+# (record of RSZ-0074): a new session holds none until grt::have_routes loads
+# them from the saved guides.
+if {![grt::have_routes]} {
+    error "eco_hold: 9_eco.odb holds no complete, uncongested global route"
+}
 foreach pin_name $misses {
     set pin [get_pins $pin_name]
     for {set count 0} {$count < 4} {incr count} {
