@@ -849,7 +849,7 @@ Access                                    Core cycles from take to acknowledge
 bad address, capture write                2
 top register                              4
 mask table, capture read                  5, plus the cycles the logic holds the SRAM
-lane                                      3 plus the lane's latency (2 to 64)
+lane                                      4 plus the lane's latency (2 to 64)
 lane without an answer                    258
 ========================================= ==============================================
 
