@@ -131,7 +131,7 @@ ci-cases:
 # Each mutation is proved against the original module, and a mutation that changes the outputs
 # must fail the same proof.
 EQUIVALENCE_PROOFS := tie_process_trim tie_process_error rx_rptr_gray rx_sync_rptr rx_dsk_framed
-EQUIVALENCE_BAD := tie_process_trim tie_process_error rx_rptr_gray
+EQUIVALENCE_BAD := tie_process_trim tie_process_error rx_rptr_gray rx_sync_rptr rx_dsk_framed
 .PHONY: equivalence
 equivalence:
 	@status=0; \

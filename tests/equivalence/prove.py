@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--patch", help="mutation to prove, default NAME.patch")
     parser.add_argument("--out", default="build/equivalence")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for sby, then TIMEOUT")
     arguments = parser.parse_args()
 
     proof = PROOFS[arguments.proof]
@@ -158,6 +159,7 @@ def main():
     (work / "miter.sby").write_text(f"""[options]
 mode prove
 depth {proof['depth']}
+timeout {arguments.timeout}
 {clocks}
 
 [engines]
@@ -179,6 +181,13 @@ setundef -zero -init
     print(f"prove {tag}: sby k-induction to depth {proof['depth']}, log in {work / 'miter'}", flush=True)
     subprocess.run(["sby", "-f", "miter.sby"], cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
     status = (work / "miter" / "status").read_text().split()[0] if (work / "miter" / "status").exists() else "ERROR"
+
+    # echo sby's own summary
+    logfile = work / "miter" / "logfile.txt"
+    if logfile.exists():
+        for line in logfile.read_text().splitlines():
+            if " summary: " in line or " DONE " in line:
+                print(f"prove {tag}: {line.split('] ', 1)[-1]}", flush=True)
     print(f"prove {tag}: {status}", flush=True)
     if status != arguments.expect.upper():
         sys.exit(f"prove {tag}: expected {arguments.expect.upper()}")

@@ -40,12 +40,31 @@
         end
     end
 
+    // Note a core edge that finds core_rst_n already low
+    // An edge that meets the falling reset still loads the last clear_framed into the copy
+    // without reset, so only the next edge is sure to load the reset descrambler's 0.
+    reg core_reset_edge = 1'b0;
+
+    always @($global_clock) begin
+        if (in_core_rst_n) begin
+            core_reset_edge <= 1'b0;
+        end else if (in_core_clk && !$past(in_core_clk) && !$past(in_core_rst_n)) begin
+            core_reset_edge <= 1'b1;
+        end
+    end
+
+    // Tie the edge note to the release count
+    always @* begin
+        if (core_rst_n_edges == 2'd2) begin
+            assert (core_reset_edge);
+        end
+    end
+
     // compared below: dsk_framed
-    // After one core edge in reset the copy without reset holds the reset descrambler's 0.
     always @* begin
         if (in_core_rst_n) begin
             assert (gold_dsk_framed == gate_dsk_framed);
-        end else if (core_rst_n_edges != 2'd0) begin
+        end else if (core_reset_edge) begin
             assert (gate_dsk_framed == 1'b0);
         end
     end

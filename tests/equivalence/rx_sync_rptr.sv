@@ -48,3 +48,31 @@
             assert (gold_u_sync_rptr_stage1 == gate_u_sync_rptr_stage1);
         end
     end
+
+    // Helper invariants on the real copy
+    // These are asserted and proved with the rest. Without them induction starts from states in
+    // which the write side is released with a read pointer that no restart could have left.
+    always @* begin
+        assert (gold_rptr_gray == (gold_rptr ^ (gold_rptr >> 1)));
+        assert (gold_u_reset_from_core_stage1 || !gold_u_reset_from_core_stage2);
+    end
+
+    // Clear the write pointer crossing during a restart
+    always @* begin
+        if (gold_restarting && gold_restart_timer >= 3'd1) begin
+            assert (gold_u_sync_wptr_stage1 == 9'd0);
+        end
+        if (gold_restarting && gold_restart_timer >= 3'd2) begin
+            assert (gold_u_sync_wptr_stage2 == 9'd0);
+        end
+    end
+
+    // Keep the read side empty until the write side leaves reset
+    always @* begin
+        if (!gold_restarting && !gold_u_reset_from_core_stage2) begin
+            assert (gold_rptr == 9'd0);
+            assert (gold_u_sync_wptr_stage1 == 9'd0);
+            assert (gold_u_sync_wptr_stage2 == 9'd0);
+            assert (gold_write_pointer == 9'd0);
+        end
+    end
