@@ -94,12 +94,30 @@ survivor appeared.
      - sby, multiclock, smtbmc yices, k-induction to depth 8: ``DONE (PASS,
        rc=0)``
    * - top 29, ``u_sync_rptr.stage1`` never reset (in lane 3)
-     - Proof ``rx_sync_rptr`` on ``jte_lane_rx``, same assumptions
-     - Open: ``returned FAIL for induction``, ``DONE (UNKNOWN, rc=4)``
+     - Proof ``rx_sync_rptr`` on ``jte_lane_rx``, same assumptions. Helper
+       invariants on the real copy are asserted and proved with the
+       comparison. ``rptr_gray`` is the Gray code of ``rptr``, and
+       ``u_reset_from_core`` never has its second stage high with its first
+       stage low. Both stages of ``u_sync_wptr`` are 0 from the first and
+       second core edge of a restart. After a restart, until the write side
+       leaves reset, ``rptr``, both stages of ``u_sync_wptr`` and
+       ``write_pointer`` are 0. Every port is compared in every step.
+     - sby, multiclock, smtbmc yices, k-induction to depth 8: ``successful
+       proof by k-induction``, ``DONE (PASS, rc=0)``, 13 s. With
+       ``meas_words`` reset to 1 (``rx_sync_rptr_bad.patch``): ``returned
+       FAIL for basecase``, ``DONE (FAIL, rc=2)``, 1 s
    * - lane 99, ``u_rx.dsk_framed`` never reset
      - Proof ``rx_dsk_framed`` on ``jte_lane_rx``, same assumptions, with
-       ``dsk_framed`` compared only while ``core_rst_n`` is high
-     - Open: ``returned FAIL for induction``, ``DONE (UNKNOWN, rc=4)``
+       ``dsk_framed`` compared only while ``core_rst_n`` is high. In reset the
+       copy without reset must read 0 once a core edge has found
+       ``core_rst_n`` already low. The first version asked for 0 after any
+       edge in reset, which is false when the reset falls on an edge, because
+       that edge still loads the last ``clear_framed``. A helper assertion
+       ties that edge to the release count.
+     - sby, multiclock, smtbmc yices, k-induction to depth 8: ``successful
+       proof by k-induction``, ``DONE (PASS, rc=0)``, 16 s. With ``dsk_word``
+       reset to all ones (``rx_dsk_framed_bad.patch``): ``returned FAIL for
+       basecase``, ``DONE (FAIL, rc=2)``, 1 s
    * - lane 9, ``u_regs.rb_wdata`` never reset
      - None yet
      - Open
@@ -160,9 +178,20 @@ What remains open
 - Lane 9 (``rb_wdata`` never reset). Its readers are in the measurement,
   receive and stimulus units, so a proof needs most of the lane or a
   non-interference proof of each unit. Neither was written.
-- Top 29 and lane 99. Induction to depth 8 finds unreachable states, so each
-  proof needs helper invariants (the write pointer and the fill are 0 while a
-  restart runs, and the lane's reset counter) or a deeper induction.
+- Lane 99 still differs at the lane port ``dsk_framed`` from the fall of the
+  core reset to the next core edge, which its proof leaves out. The mutated
+  register keeps its last value there (1 in frame) while the real one is
+  already 0. In the top the only reader is ``u_deskew.framed``, which the same
+  core reset clears at the same time, so no check at the chip pins can see it.
+  A bench check would have to look at the lane port itself while the lane is
+  in frame, for example that ``dsk_framed`` is 0 whenever ``core_rst_sync_n``
+  of the lane is low. No trace of it from reset was made, because the lane
+  needs a whole frame of words to frame, far beyond the proof's depth.
+- The ``cut`` list of ``prove.py`` has no effect. ``read_slang`` elaborates
+  ``jte_lane_rx`` into one flat module, so ``setattr`` finds none of the
+  listed modules and the framer, descrambler, PRBS checker and receive
+  registers are compared whole with the rest. The proofs compare more state
+  than the description above says, not less.
 - Top 103 is caught only by ``make capture-wrap``, which sign-off does not run.
   The target's own build was run once on the real RTL (``capture entry 0
   0001000c00000000, period field 65548``, ``BENCH PASS``, 98 s), but its
