@@ -132,20 +132,30 @@ copies, and every register of the module becomes an output, so the miter
 compares the whole state in every step and not only the ports. ``NAME.sv``
 holds the assumptions and the few comparisons that are qualified (the mutated
 register while its reset acts). Every register starts at 0, as in sign-off's
-own proofs. In ``jte_lane_rx`` the framer, descrambler, PRBS checker and
-receive registers are cut: their outputs are shared free inputs and their
-inputs are compared. The elastic SRAM is a box whose inputs, idle data pins
-included, are compared in every step. The ``dsk_framed`` proof keeps the
-descrambler, whose reset holds ``clear_framed`` at 0. ``jte_tie`` has one
-clock, and its asynchronous reset is modelled by ``async2sync``.
-``jte_lane_rx`` runs with ``multiclock on``.
+own proofs. ``prove.py`` lists the framer, descrambler, PRBS checker and
+receive registers of ``jte_lane_rx`` to be cut, but ``read_slang`` elaborates
+the module flat, so the cut finds none of them and they are compared whole
+with the rest of the module. The elastic SRAM is a box whose inputs, idle data
+pins included, are compared in every step. ``jte_tie`` has one clock, and its
+asynchronous reset is modelled by ``async2sync``. ``jte_lane_rx`` runs with
+``multiclock on``. Each run of sby stops after 1,200 s, and a time-out fails
+the proof.
 
-``make equivalence`` runs every proof, then each of ``tie_process_trim``,
-``tie_process_error`` and ``rx_rptr_gray`` against a mutation that changes an
-output right after reset (``NAME_bad.patch``: ``acquiring`` reset to 1,
-``tie_valid`` reset to 1, ``dsk_spare`` reset to 1), which must fail. All
-three fail in the base case (``returned FAIL for basecase``, ``DONE (FAIL,
-rc=2)``). The target fails while the two open proofs stay undecided.
+``make equivalence`` runs every proof, then each against a mutation that
+changes an output right after reset (``NAME_bad.patch``), which must fail:
+
+================== ====================================
+Proof              Bad mutation
+================== ====================================
+tie_process_trim   ``acquiring`` reset to 1
+tie_process_error  ``tie_valid`` reset to 1
+rx_rptr_gray       ``dsk_spare`` reset to 1
+rx_sync_rptr       ``meas_words`` reset to 1
+rx_dsk_framed      ``dsk_word`` reset to all ones
+================== ====================================
+
+All five fail in the base case (``returned FAIL for basecase``, ``DONE (FAIL,
+rc=2)``), and all five proofs pass. The whole target took 67 s.
 
 Caught fractions
 ----------------
