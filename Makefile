@@ -129,9 +129,12 @@ ci-cases:
 
 # Equivalence of mutant survivors, outside CI
 # Each mutation is proved against the original module, and a mutation that changes the outputs
-# must fail the same proof.
-EQUIVALENCE_PROOFS := tie_process_trim tie_process_error rx_rptr_gray rx_sync_rptr rx_dsk_framed
-EQUIVALENCE_BAD := tie_process_trim tie_process_error rx_rptr_gray
+# must fail the same proof. The rb_wdata proofs are one of the register front end and one of
+# each unit that reads the bus data.
+EQUIVALENCE_PROOFS := tie_process_trim tie_process_error rx_rptr_gray rx_sync_rptr rx_dsk_framed \
+	regs_rb_wdata rx_regs_rb_wdata measure_rb_wdata stim_rb_wdata
+EQUIVALENCE_BAD := tie_process_trim tie_process_error rx_rptr_gray \
+	regs_rb_wdata rx_regs_rb_wdata measure_rb_wdata stim_rb_wdata
 .PHONY: equivalence
 equivalence:
 	@status=0; \

@@ -101,8 +101,97 @@ survivor appeared.
        ``dsk_framed`` compared only while ``core_rst_n`` is high
      - Open: ``returned FAIL for induction``, ``DONE (UNKNOWN, rc=4)``
    * - lane 9, ``u_regs.rb_wdata`` never reset
-     - None yet
-     - Open
+     - Proof ``regs_rb_wdata`` on ``jte_lane_regs`` with the mutation, and a
+       non-interference proof of each unit that reads the bus data
+       (``rx_regs_rb_wdata``, ``measure_rb_wdata``, ``stim_rb_wdata``). No
+       assumption on clocks, resets or traffic. See "Lane 9" below
+     - sby, smtbmc yices, k-induction to depth 4: ``DONE (PASS, rc=0)`` in
+       all four, 0.6 to 13.5 s each
+
+Lane 9
+------
+
+The mutant in sign-off's mutated netlist (``mutants/mutated.v`` of ``signoff
+run signoff/jte_lane.toml --only mutants``) ties off the reset of the bus
+data register, so that the register loads the request data on an accept and
+otherwise holds, in reset too::
+
+    always @(posedge core_clk, negedge _0687_)
+      if (!_0687_) _1679_ <= 32'd0;
+      else _1679_ <= _0377_;
+    assign _0687_ = _1157_ | _0844_[9];
+    assign _0377_ = _1083_ ? _1685_ : _1679_;
+
+Here ``_1679_`` is ``rb_wdata``, ``_1157_`` the synchronized core reset,
+``_0844_`` the mutant select, ``_1083_`` is ``accept`` and ``_1685_`` is
+``request_wdata``. ``regs_rb_wdata.patch`` makes the same change in
+``jte_lane_regs`` (the register moves to a process without reset, loaded on
+``accept``).
+
+No bench run can catch it. A core reset clears ``request_valid``, so nothing
+is accepted until the reset ends, and the first accepted request loads
+``rb_wdata`` in the same edge that raises ``rx_rb_valid``,
+``measure_rb_valid``, ``stim_rb_valid`` or ``table_request``. Every reader
+of the bus data writes only under its unit's ``rb_valid`` and ``rb_write``,
+or, in the stimulus unit, writes a table SRAM in a cycle of the table
+request. The old word therefore reaches only SRAM data pins while the SRAM
+is idle.
+
+The whole lane was tried first as one proof (both clocks, the three SRAM
+wrappers as boxes and the clock gate model). The base case passed to depth
+4, but the induction step was still waiting for the solver after 25 minutes
+and was stopped. The proof was then split at the lane's internal bus, with
+these four parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Module and what is compared
+     - Time
+   * - ``regs_rb_wdata``
+     - ``jte_lane_regs`` against its mutated copy, the unit replies shared.
+       Every register and output is equal in every cycle, and ``rb_wdata`` is
+       equal whenever a unit's ``rb_valid`` or ``table_request`` is high
+     - 0.6 s
+   * - ``rx_regs_rb_wdata``
+     - ``jte_rx_regs``, the only reader of the bus data in ``jte_lane_rx``.
+       Two copies of the real RTL get their own ``rb_wdata``, assumed equal
+       while ``rb_valid`` is high. Every register and output is equal
+     - 0.8 s
+   * - ``measure_rb_wdata``
+     - ``jte_lane_measure`` at ``BANDS = 1`` with ``jte_tie``, the band
+       engine cut (its inputs compared, its outputs shared). Same assumption
+       and comparison
+     - 13.5 s
+   * - ``stim_rb_wdata``
+     - ``jte_lane_stim`` with the clock gate, NCO, scaler and MASH cut, so the
+       gated clock is free, and the two table SRAMs as boxes. ``rb_wdata`` is
+       assumed equal while ``rb_valid`` or ``table_request`` is high. Every
+       register and output is equal, and each SRAM's data pins are equal in
+       cycles with enable and write high
+     - 1.1 s
+
+The assumption of each unit proof is what ``regs_rb_wdata`` proves at the
+outputs of the front end, and the other bus signals are shared in both
+directions. Every signal between the front end and the units is a register
+output or a multiplexer of register outputs, so the parts join by induction
+over core cycles into the claim for the lane: the lane with the mutation
+drives the same pins as the real lane in every cycle. The reset
+synchronizers, the receive path outside ``jte_rx_regs`` and the band
+engine take no bus data and are the same in both lanes. The single-clock
+proofs model the asynchronous reset with ``async2sync``. The proofs do not
+cover scan shift, where the flow's chains replace the registers after
+synthesis.
+
+For the unit proofs, ``prove.py`` gives the input named under ``split`` to
+each copy separately and applies a ``--patch`` to both copies. ``keep`` reads
+the design with ``read_slang --best-effort-hierarchy``, without which
+``read_slang`` flattens every instance and a cut matches nothing.
+
+Each proof fails on its ``_bad.patch``. The front end's loads ``rb_wdata`` in
+every cycle, and each unit's drops ``rb_valid`` from its write strobe. All
+four end in ``returned FAIL for basecase``, ``DONE (FAIL, rc=2)``.
 
 How the proofs are built
 ------------------------
@@ -157,15 +246,30 @@ and the lane was not run again.
 What remains open
 -----------------
 
-- Lane 9 (``rb_wdata`` never reset). Its readers are in the measurement,
-  receive and stimulus units, so a proof needs most of the lane or a
-  non-interference proof of each unit. Neither was written.
+- Lane 9 is answered by proofs, which sign-off does not read, so the lane's
+  caught fractions stay as they are.
+- The cut lists of the three receive proofs match no module. ``read_slang``
+  flattens the design before ``setattr`` runs, and the log shows ``Warning:
+  Selection "jte_rx_framer" did not match any module`` for each entry. Those
+  proofs therefore ran on the whole of ``jte_lane_rx``, not on the cut
+  module that "How the proofs are built" describes. They were not run again.
 - Top 29 and lane 99. Induction to depth 8 finds unreachable states, so each
   proof needs helper invariants (the write pointer and the fill are 0 while a
   restart runs, and the lane's reset counter) or a deeper induction.
 - Top 103 is caught only by ``make capture-wrap``, which sign-off does not run.
-  The target's own build was run once on the real RTL (``capture entry 0
-  0001000c00000000, period field 65548``, ``BENCH PASS``, 98 s), but its
-  verdict check then read Verilator's closing report as the last line and
-  failed. The check was changed to search the log and was not run again.
+  After its verdict check was changed to search the log, the target was run
+  once on the real RTL and passed (exit 0). The build took 742.6 s on one
+  thread and the run 50.9 s of wall time. The run printed::
+
+      2112401000: capture entry 0 0001000c00000000, period field 65548, bench count 65546 to 65551
+      2112701000: capture entry 1 0001000d00000000, period field 65549, bench count 65546 to 65552
+      2113001000: capture entry 2 0001000e00000000, period field 65550, bench count 65546 to 65552
+      7114 lane edges checked against the serdes_phase rule
+      0 ring timeouts, 0 failed checks
+      BENCH PASS
+
+  The changed check was not run on the mutated RTL again. Its two ``grep``
+  commands were run by hand on a written log that holds the failing run's
+  line ``BENCH FAIL 3 checks failed in capture_wrap`` followed by
+  Verilator's report, and they fail on it (exit 1).
 - The bench now has eleven runs of the twelve that sign-off allows.

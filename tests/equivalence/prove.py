@@ -58,6 +58,47 @@ PROOFS = {
                   "rtl/lane/jte_rx_prbs.sv", "rtl/lane/jte_rx_regs.sv", "rtl/lane/jte_lane_rx.sv"],
         "cut": ["jte_rx_framer", "jte_rx_prbs", "jte_rx_regs"],
     },
+    "regs_rb_wdata": {
+        "module": "jte_lane_regs",
+        "clocks": 1,
+        "clock": "core_clk",
+        "depth": 4,
+        "files": ["rtl/lane/jte_lane_regs.sv"],
+        "cut": [],
+    },
+    "rx_regs_rb_wdata": {
+        "module": "jte_rx_regs",
+        "clocks": 1,
+        "clock": "clk",
+        "depth": 4,
+        "files": ["rtl/lane/jte_rx_regs.sv"],
+        "cut": [],
+        "split": ["rb_wdata"],
+    },
+    "measure_rb_wdata": {
+        "module": "jte_lane_measure",
+        "clocks": 1,
+        "clock": "core_clk",
+        "depth": 4,
+        "files": ["tests/scan/sg13g2_slgcp_1.v", "rtl/common/jte_clock_gate.sv", "rtl/lane/jte_band_mac.sv",
+                  "rtl/lane/jte_band_state.sv", "rtl/lane/jte_band_engine.sv", "rtl/lane/jte_tie.sv",
+                  "rtl/lane/jte_lane_measure.sv"],
+        "cut": ["jte_band_engine*"],
+        "keep": True,
+        "parameters": {"BANDS": 1},
+        "split": ["rb_wdata"],
+    },
+    "stim_rb_wdata": {
+        "module": "jte_lane_stim",
+        "clocks": 2,
+        "depth": 4,
+        "files": ["tests/equivalence/sram_1p_256x16_box.sv", "tests/equivalence/sram_1p_256x32_box.sv",
+                  "tests/scan/sg13g2_slgcp_1.v", "rtl/common/jte_clock_gate.sv", "rtl/lane/jte_stim_nco.sv",
+                  "rtl/lane/jte_stim_scale.sv", "rtl/lane/jte_stim_mash.sv", "rtl/lane/jte_lane_stim.sv"],
+        "cut": ["jte_clock_gate*", "jte_stim_nco*", "jte_stim_scale*", "jte_stim_mash*"],
+        "keep": True,
+        "split": ["rb_wdata"],
+    },
 }
 
 
@@ -69,7 +110,10 @@ def run(command, log, cwd):
 # Read one copy of the RTL, cut the listed instances and keep the module's own logic
 def elaborate(work, copy, proof, name):
     sources = " ".join(str((ROOT if f.startswith("tests/") else copy) / f) for f in proof["files"])
-    script = [f"read_slang {sources} --top {proof['module']}", "hierarchy -top " + proof["module"]]
+    # read_slang flattens the design unless asked to keep its instances, and a cut needs them.
+    options = "--best-effort-hierarchy " if proof.get("keep") else ""
+    options += "".join(f"-G {name}={value} " for name, value in proof.get("parameters", {}).items())
+    script = [f"read_slang {options}{sources} --top {proof['module']}", "hierarchy -top " + proof["module"]]
     for module in proof["cut"]:
         script.append(f"setattr -mod -set keep_hierarchy 1 {module}")
     script += ["chformal -remove", "proc", "flatten", "opt_clean"]
@@ -94,11 +138,15 @@ def escape(port):
 
 
 # Join both copies on shared free inputs and compare each output in every step
-def write_miter(work, ports, properties, excluded, clock):
+# A split input is free in each copy, and the proof's own file says when the two are equal.
+def write_miter(work, ports, properties, excluded, clock, split):
     lines = [f"module miter (input {clock});" if clock else "module miter;"]
     for port, (direction, width) in ports.items():
         if port == clock:
             lines.append(f"    wire in_{plain(port)} = {port};")
+        elif direction == "input" and port in split:
+            lines.append(f"    (* anyseq *) wire [{width - 1}:0] in_gold_{plain(port)};")
+            lines.append(f"    (* anyseq *) wire [{width - 1}:0] in_gate_{plain(port)};")
         elif direction == "input":
             lines.append(f"    (* anyseq *) wire [{width - 1}:0] in_{plain(port)};")
         else:
@@ -107,7 +155,12 @@ def write_miter(work, ports, properties, excluded, clock):
     for name in ("gold", "gate"):
         connections = []
         for port, (direction, width) in ports.items():
-            signal = f"in_{plain(port)}" if direction == "input" else f"{name}_{plain(port)}"
+            if direction == "input" and port in split:
+                signal = f"in_{name}_{plain(port)}"
+            elif direction == "input":
+                signal = f"in_{plain(port)}"
+            else:
+                signal = f"{name}_{plain(port)}"
             connections.append(f"        .{escape(port)}({signal})")
         lines.append(f"    {name} u_{name} (\n" + ",\n".join(connections) + "\n    );")
     lines.append(properties)
@@ -130,19 +183,24 @@ def main():
 
     proof = PROOFS[arguments.proof]
     patch = pathlib.Path(arguments.patch or HERE / f"{arguments.proof}.patch").resolve()
+    if arguments.patch and not patch.exists():
+        sys.exit(f"prove: {arguments.patch} not found")
     tag = arguments.proof if arguments.patch is None else f"{arguments.proof}-{patch.stem}"
     work = (ROOT / arguments.out / tag).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    print(f"prove {tag}: {proof['module']} against its copy with {patch.name}", flush=True)
+    change = patch.name if patch.exists() else "no change, " + " and ".join(proof.get("split", [])) + " given to each copy"
+    print(f"prove {tag}: {proof['module']} against its copy with {change}", flush=True)
 
     # apply the mutation to a copy of the RTL
+    # A non-interference proof has no patch of its own, so its copy is the RTL as it is.
     mutated = work / "mutated"
     shutil.copytree(ROOT / "rtl", mutated / "rtl")
-    if run(["patch", "-p1", "-i", str(patch)], work / "patch.log", mutated) != 0:
+    if patch.exists() and run(["patch", "-p1", "-i", str(patch)], work / "patch.log", mutated) != 0:
         sys.exit(f"prove: {patch.name} does not apply, see {work / 'patch.log'}")
 
-    gold = elaborate(work, ROOT, proof, "gold")
+    # both copies of a non-interference proof carry a given patch
+    gold = elaborate(work, mutated if proof.get("split") else ROOT, proof, "gold")
     gate = elaborate(work, mutated, proof, "gate")
     if gold != gate:
         sys.exit("prove: the copies have different ports")
@@ -150,7 +208,7 @@ def main():
     # assumptions and any qualified comparisons of this proof
     properties = (HERE / f"{arguments.proof}.sv").read_text()
     excluded = [line.split(":")[1].strip() for line in properties.splitlines() if line.strip().startswith("// compared below:")]
-    write_miter(work, gold, properties, excluded, proof.get("clock"))
+    write_miter(work, gold, properties, excluded, proof.get("clock"), proof.get("split", []))
 
     # every register is compared as an output, so that induction sees the whole state
     clocks = "multiclock on" if proof["clocks"] > 1 else ""

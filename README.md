@@ -68,9 +68,10 @@ signed off. `make signoff` ran as its separate steps in one build folder, and th
 stage ran again there after the ECO fix (runs/clean_rebuild_runs_20_10.rst). Of the eight mutant
 survivors, the top's
 `lead_phase` mutant is now caught by the bench run `bond_restart`, the capture period's upper
-half by `make capture-wrap` (outside sign-off's runs, 100 to 120 s of simulation), and three are
-proved equivalent with sby; `u_sync_rptr.stage1` (top 29) and `dsk_framed` (lane 99) remain
-undecided and `rb_wdata` (lane 9) was not attempted (runs/mutant_survivors.rst). The late-reply
+half by `make capture-wrap` (outside sign-off's runs, 100 to 120 s of simulation), and four are
+proved equivalent with sby, `rb_wdata` (lane 9) by one proof of the register front end and one of
+each unit that reads the bus data; `u_sync_rptr.stage1` (top 29) and `dsk_framed` (lane 99) remain
+undecided (runs/mutant_survivors.rst). The late-reply
 case is tested at the executor's ports only, since no pin can make a lane answer late.
 
 ## Using the repository
