@@ -106,14 +106,17 @@ survivor appeared.
        (``rx_regs_rb_wdata``, ``measure_rb_wdata``, ``stim_rb_wdata``). No
        assumption on clocks, resets or traffic. See "Lane 9" below
      - sby, smtbmc yices, k-induction to depth 4: ``DONE (PASS, rc=0)`` in
-       all four, 0.6 to 13.5 s each
+       all four, 1 to 11 s each
 
 Lane 9
 ------
 
-The mutant in sign-off's mutated netlist (``mutants/mutated.v`` of ``signoff
-run signoff/jte_lane.toml --only mutants``) ties off the reset of the bus
-data register, so that the register loads the request data on an accept and
+``signoff run signoff/jte_lane.toml --only mutants -j 2`` at this change
+(431 s) still draws it, and its row of ``mutants/mutants.csv`` reads
+``9,all,survived,,rtl/lane/jte_lane_regs.sv:75: u_regs.rb_wdata is never
+reset``. The lane's figures are unchanged: 28 of 30 caught in the draw "all"
+and 18 of 20 in "control", with survivors 9, 29, 94 and 99. The mutated
+netlist (``mutants/mutated.v``) ties off the reset of the bus data register, so that the register loads the request data on an accept and
 otherwise holds, in reset too::
 
     always @(posedge core_clk, negedge _0687_)
@@ -153,24 +156,24 @@ these four parts:
      - ``jte_lane_regs`` against its mutated copy, the unit replies shared.
        Every register and output is equal in every cycle, and ``rb_wdata`` is
        equal whenever a unit's ``rb_valid`` or ``table_request`` is high
-     - 0.6 s
+     - under 1 s
    * - ``rx_regs_rb_wdata``
      - ``jte_rx_regs``, the only reader of the bus data in ``jte_lane_rx``.
        Two copies of the real RTL get their own ``rb_wdata``, assumed equal
        while ``rb_valid`` is high. Every register and output is equal
-     - 0.8 s
+     - 1 s
    * - ``measure_rb_wdata``
      - ``jte_lane_measure`` at ``BANDS = 1`` with ``jte_tie``, the band
        engine cut (its inputs compared, its outputs shared). Same assumption
        and comparison
-     - 13.5 s
+     - 11 s
    * - ``stim_rb_wdata``
      - ``jte_lane_stim`` with the clock gate, NCO, scaler and MASH cut, so the
        gated clock is free, and the two table SRAMs as boxes. ``rb_wdata`` is
        assumed equal while ``rb_valid`` or ``table_request`` is high. Every
        register and output is equal, and each SRAM's data pins are equal in
        cycles with enable and write high
-     - 1.1 s
+     - 1 s
 
 The assumption of each unit proof is what ``regs_rb_wdata`` proves at the
 outputs of the front end, and the other bus signals are shared in both
@@ -191,7 +194,11 @@ the design with ``read_slang --best-effort-hierarchy``, without which
 
 Each proof fails on its ``_bad.patch``. The front end's loads ``rb_wdata`` in
 every cycle, and each unit's drops ``rb_valid`` from its write strobe. All
-four end in ``returned FAIL for basecase``, ``DONE (FAIL, rc=2)``.
+four end in ``returned FAIL for basecase``, ``DONE (FAIL, rc=2)``. The times
+above are from one ``make equivalence`` run, which took 53 s in all. It
+printed ``PASS`` for the four proofs and ``FAIL`` for the seven bad patches,
+and the target failed only because ``rx_sync_rptr`` and ``rx_dsk_framed``
+are still ``UNKNOWN``.
 
 How the proofs are built
 ------------------------
