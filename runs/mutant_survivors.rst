@@ -143,7 +143,7 @@ is idle.
 The whole lane was tried first as one proof (both clocks, the three SRAM
 wrappers as boxes and the clock gate model). The base case passed to depth
 4, but the induction step was still waiting for the solver after 25 minutes
-and was stopped. The proof was then split at the lane's internal bus, with
+and was stopped. That entry is not kept. The proof was then split at the lane's internal bus, with
 these four parts:
 
 .. list-table::
@@ -259,7 +259,8 @@ What remains open
   flattens the design before ``setattr`` runs, and the log shows ``Warning:
   Selection "jte_rx_framer" did not match any module`` for each entry. Those
   proofs therefore ran on the whole of ``jte_lane_rx``, not on the cut
-  module that "How the proofs are built" describes. They were not run again.
+  module that "How the proofs are built" describes. The ``make equivalence``
+  run above read them the same way and gave the same results.
 - Top 29 and lane 99. Induction to depth 8 finds unreachable states, so each
   proof needs helper invariants (the write pointer and the fill are 0 while a
   restart runs, and the lane's reset counter) or a deeper induction.
