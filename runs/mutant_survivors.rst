@@ -212,11 +212,7 @@ the design with ``read_slang --best-effort-hierarchy``, without which
 
 Each proof fails on its ``_bad.patch``. The front end's loads ``rb_wdata`` in
 every cycle, and each unit's drops ``rb_valid`` from its write strobe. All
-four end in ``returned FAIL for basecase``, ``DONE (FAIL, rc=2)``. The times
-above are from one ``make equivalence`` run, which took 53 s in all. It
-printed ``PASS`` for the four proofs and ``FAIL`` for the seven bad patches,
-and the target failed only because ``rx_sync_rptr`` and ``rx_dsk_framed``
-are still ``UNKNOWN``.
+four end in ``returned FAIL for basecase``, ``DONE (FAIL, rc=2)``.
 
 How the proofs are built
 ------------------------
@@ -241,7 +237,7 @@ the proof.
 changes an output right after reset (``NAME_bad.patch``), which must fail:
 
 ================== ====================================
-Proof              Bad mutation
+Proof              Bad mutation (the first five)
 ================== ====================================
 tie_process_trim   ``acquiring`` reset to 1
 tie_process_error  ``tie_valid`` reset to 1
@@ -250,8 +246,10 @@ rx_sync_rptr       ``meas_words`` reset to 1
 rx_dsk_framed      ``dsk_word`` reset to all ones
 ================== ====================================
 
-All five fail in the base case (``returned FAIL for basecase``, ``DONE (FAIL,
-rc=2)``), and all five proofs pass. The whole target took 67 s.
+``make equivalence`` with all nine proofs and their nine bad mutations
+(the four ``rb_wdata`` parts are listed above) exits 0 in 70 s. Every proof
+ends ``DONE (PASS, rc=0)``, and every bad mutation ``returned FAIL for
+basecase``, ``DONE (FAIL, rc=2)``.
 
 Caught fractions
 ----------------
