@@ -6,7 +6,7 @@ set tech [ord::get_db_tech]
 for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLayer]} {incr level} {
     set layer [[$tech findRoutingLayer $level] getName]
     set adjustment 0.1
-    if {$layer eq "Metal2"} { set adjustment 0.3 } elseif {$layer eq "Metal3"} { set adjustment 0.5 }
+    if {$layer eq "Metal2"} { set adjustment 0.3 } elseif {$layer eq "Metal3"} { set adjustment [expr {[info exists ::env(M3ADJ)] ? $::env(M3ADJ) : 0.5}] }
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
