@@ -454,6 +454,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.2%
      - Lane run 20 and top run 10
+   * - jte_lane
+     - Run 21, one make signoff from an empty build folder at cdd52ea; sign-off
+     - final, GDS; sign-off PASS
+     - +0.162 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.2%
+     - Make signoff, lane run 21, top run 11
    * - jte_top
      - First synthesis
      - synthesis
@@ -665,6 +675,36 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 37.8%
      - Lane run 20 and top run 10
    * - jte_top
+     - Scratch A3, A2 placement with Metal3 at 0.3, 84-row strip; detailed route forced past the flow's rule; sign-off
+     - final, GDS; sign-off FAIL (shift hold -0.607, ring port skew, 1 antenna; die goal met)
+     - +0.276 (sign-off)
+     - 0
+     - -0.607 (sign-off, shift, fast)
+     - 0 (flow's global route; 13 in a quick route)
+     - 0 markers
+     - 52.5%
+     - Top strip, from data flow
+   * - jte_top
+     - Scratch A3r, routability-driven placement at 0.55, 84-row strip
+     - global route, stopped by GRT-0228 in repair
+     - -2.61 (tree)
+     - -195.23 (tree)
+     -
+     - 105 (quick route, 30 iterations)
+     -
+     - 49.6%
+     - Top strip, from data flow
+   * - jte_top
+     - Run 11, one make signoff from an empty build folder at cdd52ea; sign-off
+     - final, GDS; sign-off OPEN (die goal)
+     - +0.382 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 37.8%
+     - Make signoff, lane run 21, top run 11
+   * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted
      - +0.247
@@ -694,4 +734,7 @@ the fix for each run that decided something. Lane run 16 passes sign-off
 were built by ``make signoff`` from an empty build folder. Lane run 19 was built
 by ``make final`` from the placed database of lane run 17, and top run 9 from
 the top's synthesis of top run 8. Lane run 20 and top run 10 were rebuilt from
-an empty build folder; their record gives the commits.
+an empty build folder; their record gives the commits. Lane run 21 and top
+run 11 were built, signed off and checked by one ``make signoff`` from an
+empty build folder, and their GDS equals that of an earlier ``make signoff``
+of commit 978eecf. The A3 scratch runs used lane run 21's views.
