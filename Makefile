@@ -147,7 +147,7 @@ equivalence:
 	exit $$status
 
 # Capture past 65,536 sample periods, outside CI
-# The build takes about 34 minutes on one thread and the run about 100 s. Verilator prints its
+# The build takes about 13 minutes on one thread and the run about a minute. Verilator prints its
 # own report after the verdict, so the log is searched rather than its last line.
 LONG_BENCH := build/long_bench
 .PHONY: capture-wrap
