@@ -22,8 +22,9 @@ the raw resets and the lane clock, which only pass through the top. In shift
 mode one test clock drives every clock pin, and no scan chain crosses a
 domain or a level.
 
-This plan covers the hand-off of lane run 19 and top run 9. The figures in
-the tables come from those runs and will be refreshed with the release build.
+This plan covers the hand-off of lane run 21 and top run 11, which one
+``make signoff`` built at commit cdd52ea. The figures in the tables come from
+those runs.
 
 
 Crossings in each lane
@@ -338,78 +339,80 @@ register without a clock.
      - synchroniser, ``u_rx.wptr_gray``
      - write pointer, word counter, phase
      - 32
-     - lane run 19
+     - lane run 21
    * - lane
      - synchroniser, ``u_rx.rptr_gray``
      - read pointer
      - 9
-     - lane run 19
+     - lane run 21
    * - lane
      - synchroniser, ``u_rx.overflow_toggle``
      - dropped words
      - 1
-     - lane run 19
+     - lane run 21
    * - lane
      - reset, ``core_rst_n``
      - raw resets and both restarts
      - 8
-     - lane run 19
+     - lane run 21
    * - top
      - synchroniser, ``request``
      - request, acknowledge, core ready
      - 3
-     - top run 9
+     - top run 11
    * - top
      - qualified, ``request_address``
      - request data
      - 65
-     - top run 9
+     - top run 11
    * - top
      - qualified, ``reply_data``
      - reply data
      - 82
-     - top run 9
+     - top run 11
    * - top
      - other, ``core_rst_n``
      - resets into the lanes
      - 8
-     - top run 9
+     - top run 11
    * - top
      - reset, ``core_rst_n``
      - raw core and ring resets
      - 4
-     - top run 9
+     - top run 11
    * - top
      - static, ``u_lane*.res_pp[19]``
      - constant result bits
      - 56
-     - top run 9
+     - top run 11
 
 The lane has 50 crossings and the top 218. Sign-off's timing of both levels
 found every path between clocks timed or bounded in both modes, every
 exception with a reason and matching paths, no blanket exception, and no
 bound longer than 6.0 ns (21 exceptions in the lane, 11 in the top).
 
-``make check-gray`` measured the Gray buses on the routed lane of lane run 19
-at the slow corner, with clocks propagated and the extraction scaled by 1.12
-as sign-off does. The four lanes are copies of one hardened block, so these
-figures hold for every lane.
+``make check-gray`` measured the Gray buses of all four lanes of lane run 21
+as placed in top run 11, at the slow corner, with clocks propagated, 5% OCV
+and the extraction scaled by 1.12 as sign-off does. The four lanes gave the
+same figures, which are listed below. The spread runs from the early arrival
+of the faster edge to the late arrival of the slower one. The fast corner is
+in the Gray-bus report.
 
 ===== ==== ================= ============= =====================
 Bus   Bits Longest delay     Spread        Limits
 ===== ==== ================= ============= =====================
-wptr  9    0.524 ns          0.150 ns      6.0 ns and 1.0 ns
-rptr  9    0.681 ns          0.307 ns      6.0 ns and 1.0 ns
-words 16   0.489 ns          0.143 ns      6.0 ns and 1.0 ns
-phase 7    0.743 ns          0.388 ns      6.0 ns and 1.0 ns
+wptr  9    0.524 ns          0.192 ns      6.0 ns and 1.0 ns
+rptr  9    0.681 ns          0.348 ns      6.0 ns and 1.0 ns
+words 16   0.489 ns          0.181 ns      6.0 ns and 1.0 ns
+phase 7    0.743 ns          0.427 ns      6.0 ns and 1.0 ns
 ===== ==== ================= ============= =====================
 
 ``make check-floorplan`` traced the chains on the placed databases from which
-lane run 19 and top run 9 were routed. No chain ends on a ``stage1`` flop. The
+lane run 21 and top run 11 were routed. No chain ends on a ``stage1`` flop. The
 chains end on ``u_measure.u_band_engine.g_band[0].u_state.h2[9]``,
 ``reg_rdata[26]_reg`` and ``u_rx.words[1]`` in the lane, and on
-``prbs_errors[20]``, ``map2_cn[4]_reg`` and ``u_ring.late_count[2]`` in the top.
-None of them is a Gray launch flop.
+``u_capture.period_cycle[0]``, ``mask_failures[315]`` and ``u_ring.send_zero``
+in the top. None of them is a Gray launch flop.
 
 
 What was checked and what was not
@@ -425,29 +428,30 @@ What was checked and what was not
    * - Every crossing has a listed scheme, and the synchronizer structure is
        present
      - sign-off's crossing check on the final database of each level, func mode
-     - lane run 19, top run 9: pass
+     - lane run 21, top run 11: pass
    * - Every crossing path is bounded, no bound is over 6.0 ns, every
        exception has a reason
      - sign-off timing (constrained, exceptions), both modes, three corners
-     - lane run 19, top run 9: pass
+     - lane run 21, top run 11: pass
    * - Gray spread within 1.0 ns and delay within 6.0 ns
-     - ``make check-gray`` on the routed lane
-     - lane run 19: pass
+     - ``make check-gray`` on every lane as placed in the top
+     - lane run 21 in top run 11: pass
    * - Gray coding, one bit per edge
      - assertions ``wptr_gray_step``, ``words_gray_step`` and ``rptr_gray_step``
        in ``jte_lane_rx``, active in every bench run
-     - ten bench runs in sign-off of top run 9: pass
+     - eleven bench runs in sign-off of top run 11: pass
    * - No stale pointer compared after a restart
      - bench runs of each reset alone in mid-traffic, of a stopped lane clock
        and of a software restart
-     - sign-off bench of top run 9: pass
+     - sign-off bench of top run 11: pass
    * - Handshake across resets
      - bench runs of a ring reset and a core reset in mid-access, and of an
        access in the first cycle after each reset ends
-     - sign-off bench of top run 9: pass
+     - sign-off bench of top run 11: pass
    * - No chain ends on a synchronizer's first stage
      - ``make check-floorplan`` on the placed database
-     - placed databases of lane run 19 and top run 9: pass
+     - placed databases of lane run 21 and top run 11: every chain item
+       passes
 
 The following were not checked by any tool, and rest on the design arguments
 above.
@@ -474,6 +478,7 @@ above.
 * ``make check-floorplan`` checks the chain ends for ``stage1`` flops only.
   That no chain ends on a Gray launch flop was read from the chain ends
   listed above. Run on the final databases, its chain trace stops at the
-  delay cells that the ECO added and reports the chains as broken, so it was
-  run on the placed databases. The scan shift simulation passes every chain
-  of both final netlists.
+  delay cells that the ECO added and reports the chains as broken (seen
+  again on the final lane of lane run 21), so it was run on the placed
+  databases. The scan shift simulation passes every chain of both final
+  netlists.

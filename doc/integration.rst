@@ -8,10 +8,9 @@ You place it on the chip in orientation N, with the lanes facing the SerDes
 below, the mappers above and the register ring to the west. The block routes
 on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
-The figures below come from lane run 19 and top run 9, and the pin table
-from top run 10, whose capture buffers and mask table moved to the ends of
-the strip and whose test pins moved above lane 2. Each table names the run
-behind its figures.
+The figures below come from lane run 21 and top run 11, which one
+``make signoff`` built at commit cdd52ea. Each table names the run behind its
+figures.
 
 
 Outline and placement
@@ -20,17 +19,19 @@ Outline and placement
 =================================== ================================= ===========
 Figure                              Value                             Run
 =================================== ================================= ===========
-die (x by y)                        3,656.64 x 1,780.38 um            top run 9
-core inset, west and east edges     28.8 um                           top run 9
-core inset, north and south edges   7.56 um (two rows)                top run 9
-lane partition (x by y)             877.2 x 1,304.1 um                lane run 19
-lower left corner of lane N         x = 28.8 + 907.2 N, y = 30.24 um  top run 9
+die (x by y)                        3,656.64 x 1,780.38 um            top run 11
+core inset, west and east edges     28.8 um                           top run 11
+core inset, north and south edges   7.56 um (two rows)                top run 11
+lane partition (x by y)             877.2 x 1,304.1 um                lane run 21
+lower left corner of lane N         x = 28.8 + 907.2 N, y = 30.24 um  top run 11
 =================================== ================================= ===========
 
 The width is set by the row of partitions. The height follows the top's
-strip above the lanes, which was raised to 438.48 um for routing, so the
-release build may change it. At the specification's 56%
-utilization the die would be 1,631.11 um high.
+strip above the lanes, which is 438.48 um high because the narrower strips
+that were tried did not route or failed sign-off (run record "Top strip,
+from data flow"). At the specification's 56% utilization the die would be
+1,630.76 um high with the lanes as they are, or 1,659.13 um with each lane
+at its own 56% outline (``make check-utilization``, top run 11).
 
 Place the block in orientation N (R0). A mirror moves the pin sides away from
 the chip's floorplan, and a quarter turn also puts the TopMetal1 supply straps
@@ -48,20 +49,20 @@ south edges and from the south end of the west edge.
 ============ ========================================================= ======== ====================== ==========
 Edge         Pins                                                      Layer    Span (um)              Run
 ============ ========================================================= ======== ====================== ==========
-south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   748.32 to 844.32       top run 10
+south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   748.32 to 844.32       top run 11
              ``lane_rst_n0``, ``lane_clk0``
-south        the same for lane 1                                       Metal4   1,655.52 to 1,751.52   top run 10
-south        the same for lane 2                                       Metal4   2,562.72 to 2,658.72   top run 10
-south        the same for lane 3                                       Metal4   3,469.92 to 3,565.92   top run 10
-north        ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``,       Metal4   2,289.12 to 2,718.72   top run 10
+south        the same for lane 1                                       Metal4   1,655.52 to 1,751.52   top run 11
+south        the same for lane 2                                       Metal4   2,562.72 to 2,658.72   top run 11
+south        the same for lane 3                                       Metal4   3,469.92 to 3,565.92   top run 11
+north        ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``,       Metal4   2,289.12 to 2,718.72   top run 11
              ``test_mode``
-north        ``map0_cn[15:0]``, ``map0_valid``, ``map0_ready``,        Metal4   858.72 to 901.92       top run 10
+north        ``map0_cn[15:0]``, ``map0_valid``, ``map0_ready``,        Metal4   858.72 to 901.92       top run 11
              ``map0_fp``
-north        the same for client 1                                     Metal4   1,768.32 to 1,811.52   top run 10
-north        ``core_rst_n``, ``core_clk``                              Metal4   1,835.52 to 1,837.92   top run 10
-north        the same for client 2                                     Metal4   1,845.12 to 1,888.32   top run 10
-north        the same for client 3                                     Metal4   2,752.32 to 2,795.52   top run 10
-west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,345.68 to 1,419.18   top run 10
+north        the same for client 1                                     Metal4   1,768.32 to 1,811.52   top run 11
+north        ``core_rst_n``, ``core_clk``                              Metal4   1,835.52 to 1,837.92   top run 11
+north        the same for client 2                                     Metal4   1,845.12 to 1,888.32   top run 11
+north        the same for client 3                                     Metal4   2,752.32 to 2,795.52   top run 11
+west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,345.68 to 1,419.18   top run 11
              ``ring_out_data[15:0]``, ``ring_out_valid``,
              ``ring_rst_n``, ``ring_clk``
 ============ ========================================================= ======== ====================== ==========
@@ -72,7 +73,7 @@ Within each south group the SerDes pins come first, then ``lane_rst_nN`` and
 ``ring_rst_n`` and ``ring_clk``. Place lane N's SerDes and CDR below the
 partition that receives it.
 
-The table was read from the final database of top run 10 with
+The table was read from the final database of top run 11 with
 ``make pin-sides``, which runs ``scripts/pin_sides.tcl`` on the final database
 of each level. The script groups the block pins by bus, edge and layer and
 prints the span of their centres along the edge. Exact pin shapes are in the
@@ -86,7 +87,7 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are vertical
 TopMetal1 straps, 3.6 um wide, which alternate between ``VSS`` and ``VDD``
 every 37.8 um. The first ``VSS`` strap is centred at x = 51.6 um and the first
 ``VDD`` strap at x = 89.4 um, so each net repeats every 75.6 um. There are 48
-``VSS`` and 47 ``VDD`` straps (top run 9).
+``VSS`` and 47 ``VDD`` straps (top run 11).
 
 The straps over the strip (y = 1,337.5 um to the north edge), below the lanes
 (y = 0 to 27 um) and in the three channels between lanes are the top's own
@@ -104,18 +105,18 @@ pins with ideal supplies there.
 ====== ======= ================== ================== =========== ==================================
 Level  Limit   ``VDD``            ``VSS``            Run         Source
 ====== ======= ================== ================== =========== ==================================
-lane   1.5%    0.109% (1.31 mV)   0.085% (1.01 mV)   lane run 19 sign-off, ir
-top    1.5%    0.064% (0.763 mV)  0.064% (0.764 mV)  top run 9   sign-off, ir
-block  3%      0.173% (2.07 mV)   0.148% (1.77 mV)   both        sum of the two levels
+lane   1.5%    0.109% (1.30 mV)   0.085% (1.02 mV)   lane run 21 sign-off, ir
+top    1.5%    0.051% (0.614 mV)  0.058% (0.694 mV)  top run 11  sign-off, ir
+block  3%      0.160% (1.92 mV)   0.142% (1.71 mV)   both        sum of the two levels
 ====== ======= ================== ================== =========== ==================================
 
-The block therefore uses at most 0.17% of its 3%. The drop along TopMetal2,
+The block therefore uses at most 0.16% of its 3%. The drop along TopMetal2,
 in the TopVia2 connections, along TopMetal1 between two of your TopMetal2
 straps, and in the package is in neither figure and belongs to the chip.
 How much of the chip's total this leaves depends on the chip's own limit,
-which is not part of this block's specification. The block draws 162.75 mW
-at the typical corner in the bench's sustained workload (top run 9, four
-lanes included), about 136 mA at 1.2 V.
+which is not part of this block's specification. The block draws 163.88 mW
+at the typical corner in the bench's sustained workload (top run 11, four
+lanes included), about 137 mA at 1.2 V.
 
 
 Clocks
@@ -146,18 +147,18 @@ data with ``mapN_*`` against the arrival below, measured from the block pin,
 and do the same for the ring on ``ring_clk``. The SerDes inputs count from the
 ``lane_clkN`` pin itself, so the lane clocks need no balancing.
 
-================================================= ========= ========= ========= ============================
+================================================= ========= ========= ========= =============================
 Figure (ns)                                       slow      typical   fast      Run and source
-================================================= ========= ========= ========= ============================
-``core_clk``, mean at the top's port registers    3.274     2.057     1.399     top run 9, sign-off
-``ring_clk``, mean at the top's port registers    2.831     1.787     1.233     top run 9, sign-off
-``test_clk``, mean at the port registers (shift)  3.231     2.031     1.383     top run 9, sign-off
-``core_clk``, mean over all 15,940 registers      3.164                         top run 9, make check-clocks
-``core_clk``, longest insertion (limit 5.1)       3.753                         top run 9, make check-clocks
-``core_clk``, skew across the block (limit 0.8)   0.579                         top run 9, make check-clocks
-``lane_clkN``, longest insertion (limit 2.7)      2.510                         top run 9, make check-clocks
-``lane_clkN``, skew (limit 0.5)                   0.061                         top run 9, make check-clocks
-================================================= ========= ========= ========= ============================
+================================================= ========= ========= ========= =============================
+``core_clk``, mean at the top's port registers    3.132     1.965     1.332     top run 11, sign-off
+``ring_clk``, mean at the top's port registers    2.980     1.887     1.295     top run 11, sign-off
+``test_clk``, mean at the port registers (shift)  3.117     1.957     1.329     top run 11, sign-off
+``core_clk``, mean over all 15,945 clock pins     3.082                         top run 11, make check-clocks
+``core_clk``, longest insertion (limit 5.1)       3.663                         top run 11, make check-clocks
+``core_clk``, skew across the block (limit 0.8)   0.571                         top run 11, make check-clocks
+``lane_clkN``, longest insertion (limit 2.7)      2.510                         top run 11, make check-clocks
+``lane_clkN``, skew (limit 0.5)                   0.061                         top run 11, make check-clocks
+================================================= ========= ========= ========= =============================
 
 These arrivals include a ``sg13g2_buf_4`` that the SDC puts in front of every
 input, clock pins too. Your clock driver takes its place. The flat figures
@@ -192,9 +193,10 @@ reset pin to its first register is bounded at 6.0 ns, and its hold check is
 removed. ``scan_en`` and ``test_mode`` are constant in each mode and are not
 timed.
 
-With these budgets sign-off of top run 9 passed with +0.615 ns worst setup
-slack (func, slow corner) and +0.015 ns worst hold slack (func, fast corner),
-and every port register was within the skew limit of the mean.
+With these budgets the timing checks in the sign-off of top run 11 passed
+with +0.382 ns worst setup slack (func, slow corner) and +0.037 ns worst hold
+slack (func, fast corner), and every port register was within the skew limit
+of the mean.
 
 
 Resets and test mode
@@ -232,10 +234,11 @@ without lockup latches.
 ========================= ======== ============ ============ =================
 Chains                    Level    Domain       Flops each   Run
 ========================= ======== ============ ============ =================
-0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 19
-2, 5, 8, 11               lane N   lane_clkN    127          lane run 19
-12, 13                    top      core_clk     1,414        top run 9
-14                        top      ring_clk     302          top run 9
+0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 21
+2, 5, 8, 11               lane N   lane_clkN    127          lane run 21
+12                        top      core_clk     1,417        top run 11
+13                        top      core_clk     1,416        top run 11
+14                        top      ring_clk     302          top run 11
 ========================= ======== ============ ============ =================
 
 Lane N holds chains 3N to 3N + 2. The longest chain takes 1,639 shift cycles,
@@ -250,7 +253,7 @@ Keep-outs
 
 * Routing layers Metal1 to TopMetal1 are the block's over its whole outline.
   Route the chip's signals over the block only on TopMetal2, beside your
-  supply straps. Top run 9 uses 119.62 um of TopMetal1 for its own signals.
+  supply straps. Top run 11 uses 47.04 um of TopMetal1 for its own signals.
 * The block's TopMetal1 straps run to the north and south edges of the die.
 * The block has no cells within 28.8 um of its west and east edges and
   within 7.56 um of its north and south edges. Its pins lie on the die edge.
@@ -300,9 +303,10 @@ OCV.
 
 The manifest also says, for each file, whether sign-off read exactly that
 file (GDS, LEF, Liberty and SDC) or the final database that it was written
-from (netlist and SPEF), and with which verdict. On lane run 19 and top run 9
-every GDS, LEF, Liberty and mode SDC was the file that sign-off read, with
-``SIGNOFF PASS``, and both final databases matched.
+from (netlist and SPEF), and with which verdict. On lane run 21 and top run 11
+every GDS, LEF, Liberty and mode SDC was the file that sign-off read, and both
+final databases matched. The lane's verdict was ``SIGNOFF PASS`` and the top's
+``SIGNOFF OPEN``.
 
 Note the following before you use the views.
 
@@ -323,19 +327,25 @@ Note the following before you use the views.
 What was checked and what was not
 =================================
 
-Checked on lane run 19 and top run 9:
+Checked on lane run 21 and top run 11:
 
-* sign-off of both levels, ``SIGNOFF PASS``, which includes timing in both
-  modes at three corners, DRC, LVS, the power grid and static IR drop,
+* sign-off of both levels, which includes timing in both modes at three
+  corners, DRC, LVS, the power grid and static IR drop. The lane gave
+  ``SIGNOFF PASS`` with 29 checks passed. The top gave ``SIGNOFF OPEN`` with
+  29 checks passed, and only its die-area goal is open (6,510,209 um2 against
+  6,068,300 um2),
 * the project's own checks (``make -k checks``): flat timing of both modes at
   the slow and fast corners, flat clock insertion and skew, Gray-bus spread,
   the scan shift simulation of all 15 chains and the four-state simulation
-  all pass, while the lane clock's 1.4 ns design value (2.51 ns, within the
-  2.7 ns limit) and the lane's utilization (57.2% against 56%) fail and are
-  listed as open,
+  all pass. The utilization check passes for the lane (57.2%, with its die
+  inside the outline that 56% gives) and fails for the top (die 6,510,209 um2
+  against an outline of 6,066,837 um2), which is listed as open,
 * ``make handoff``, which collected all 20 files and matched them with
-  sign-off's inputs as described above, and which failed as intended on a
-  build folder with one view missing and one empty.
+  sign-off's inputs as described above.
+
+That ``make handoff`` fails on a build folder with one view missing and one
+empty was shown on the build of lane run 19 and top run 9 and was not
+repeated.
 
 Not checked:
 
