@@ -111,6 +111,17 @@ Hand-off and release
 and Liberty at three corners, netlists, SPEF at three corners, and the SDC
 of each mode) and printed ``handoff: passed``.
 
+``signoff run --release`` then ran on the same build folder, at commit
+cdd52ea with this build's runs/signoff.csv, each level into a folder of its
+own::
+
+    SIGNOFF PASS jte_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL jte_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+    fail die_area_um2: 6.5102e+06 (at most 6.0683e+06)
+
+The release bars let no pending row stand, so the top's open die-area goal
+fails there, and only there.
+
 The flat func hold at the fast corner (+0.007 ns, against +0.031 ns in
 top run 10) is the smallest margin of the build. It passes, and was not
 repaired further.

@@ -86,12 +86,15 @@ specification, interface, clock-domain crossing plan, design review and integrat
 doc/, and the run records in runs/. The layouts and hand-off views are not committed: `make
 signoff` and `make handoff` build them from these files and the IHP SG13G2 kit.
 
-`signoff run --release` on the build above (commit cdd52ea, with the records of that build):
+The tagged commit differs from cdd52ea, which was built, only in records and documents, the
+wording of two reasons in signoff/pending, a Makefile comment and an option of a scratch
+script (scripts/strip/quick_grt.tcl). `signoff run --release` on the build above (commit
+cdd52ea, with the records of that build):
 
 | level | verdict | open |
 |---|---|---|
-| jte_lane | RELEASE_LANE | RELEASE_LANE_OPEN |
-| jte_top | RELEASE_TOP | RELEASE_TOP_OPEN |
+| jte_lane | `SIGNOFF PASS`, 30 checks | none |
+| jte_top | `SIGNOFF FAIL`, 30 checks pass | the die-area goal (6,510,209 against 6,068,300 um2), which the release bars do not let stay open |
 
 What stays open, and why: the top's die-area goal, because the 84-row strip that it allows has
 not yet been closed in the flow (see "Closed and open"). Everything else of the specification is
