@@ -16,7 +16,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behav
 
 CHECK_ENV = THREADS=1 LANE_DIR=build/jte_lane LAYOUT_DIR=build/$(1) LEVEL=$(1)
 
-.PHONY: checks check-views check-gray gray-report check-clocks flat-timing check-utilization check-xcheck check-scan
+.PHONY: checks check-views check-gray gray-report port-clock-means check-clocks flat-timing check-utilization check-xcheck check-scan
 
 checks: check-gray check-clocks flat-timing check-utilization check-xcheck check-scan
 	@echo "checks: passed"
@@ -56,6 +56,19 @@ check-gray: check-views
 gray-report: check-gray
 	python3 scripts/gray_report.py --checks $(CHECKS_DIR) --lane-run "$(LANE_RUN)" --top-run "$(TOP_RUN)" \
 	    --flow-commit "$(FLOW_COMMIT)" --out runs/gray_report.rst
+
+# Mean clock arrival at the top's registers, the reference of its port
+# budgets, at each corner and mode from the routed top (a figure for the
+# integration notes, not a check). Each corner and mode in a session of its own.
+port-clock-means:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/port_clock_means.txt; \
+	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    LEVEL=jte_top BUILD_DIR=build/jte_top THREADS=1 LANE_DIR=build/jte_lane MODE=$$mode CORNER=$$corner \
+	        openroad -no_init -exit scripts/port_clock_means.tcl > $(CHECKS_DIR)/port_clock_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -20 $(CHECKS_DIR)/port_clock_$${mode}_$${corner}.log; exit 1; }; \
+	    grep '^port-clock' $(CHECKS_DIR)/port_clock_$${mode}_$${corner}.log | tee -a $(CHECKS_DIR)/port_clock_means.txt; \
+	done; done
 
 # Clock insertion and skew over the flat hierarchy
 check-clocks: check-views
