@@ -33,17 +33,18 @@ set strip_area [expr {($cell_area * $growth + $table_area) / $utilization}]
 # (SerDes and lane resets). Without them the buffers found no row near their
 # ports and detoured (top run 3: 7,132 global routing overflow), and without
 # the buffers these ports met lane pins unbuffered (sign-off of top run 5).
-# Each lane's 41 buffers fit in four rows under its 96 um of
-# pins, so the top keeps four; up to attempt A4 of the strip's redesign it
-# kept six, and the two rows went to the strip, whose height comes from
-# the die-area goal.
-set south_rows 4
+# Each lane's 40 buffers (sg13g2_buf_4) and their 40 diodes took 798 um2
+# under lane 0 in top run 13, which fits in three rows under its 96 um of
+# pins. Up to attempt A4 of the strip's redesign the top kept six rows and
+# up to top run 13 four; the rows went to the strip, and the last one to
+# the die's height (attempt A6).
+set south_rows 3
 set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 
 # Strip height
 # The strip takes the rows that the die-area goal leaves (the outline that
-# 56% gives, with the lanes at their own 56% outline), less one: 85 rows
-# above four south rows. Its height comes from the goal, not from a factor
+# 56% gives, with the lanes at their own 56% outline), less one: 86 rows
+# above three south rows. Its height comes from the goal, not from a factor
 # on the cells' own 56% height. Up to release 1.0 the strip kept 1.5 times
 # that height (438.48 um), since the goal's strip overflowed in global
 # routing with the tables in the middle and sent long nets round the lanes
@@ -52,8 +53,11 @@ set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 # blockages below keep the strip's nets out of the south rows and margins,
 # the test pins sit beside the ends of their chains and the mapper pins
 # beside the lanes' own (attempts A4 and A5). The row less keeps the die
-# inside the outline that 56% gives for the routed cells as well, which
-# lay 0.43 um of height under the goal's 86 rows in top run 13 (attempt A6).
+# inside the outline that 56% gives for the routed cells as well, which lay
+# 0.43 um of height under the goal's rows in top run 13. It comes from the
+# south rows, not the strip: an 85-row strip above four south rows left
+# global routing at 3 overflow after its congestion iterations, in the
+# columns of the TopMetal1 straps (attempt A6).
 set die_area_goal 6068300.0
 set goal_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]
 set strip_56 [expr {int(ceil($strip_area / $core_width / $row_height))}]
