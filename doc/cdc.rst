@@ -22,8 +22,8 @@ the raw resets and the lane clock, which only pass through the top. In shift
 mode one test clock drives every clock pin, and no scan chain crosses a
 domain or a level.
 
-This plan covers the hand-off of lane run 23 and top run 13, which one
-``make signoff`` built at commit 6753295. The figures in the tables come from
+This plan covers the hand-off of lane run 24 and top run 14, which one
+``make signoff`` built at commit 0577b53. The figures in the tables come from
 those runs.
 
 
@@ -339,60 +339,60 @@ register without a clock.
      - synchroniser, ``u_rx.wptr_gray``
      - write pointer, word counter, phase
      - 32
-     - lane run 23
+     - lane run 24
    * - lane
      - synchroniser, ``u_rx.rptr_gray``
      - read pointer
      - 9
-     - lane run 23
+     - lane run 24
    * - lane
      - synchroniser, ``u_rx.overflow_toggle``
      - dropped words
      - 1
-     - lane run 23
+     - lane run 24
    * - lane
      - reset, ``core_rst_n``
      - raw resets and both restarts
      - 8
-     - lane run 23
+     - lane run 24
    * - top
      - synchroniser, ``request``
      - request, acknowledge, core ready
      - 3
-     - top run 13
+     - top run 14
    * - top
      - qualified, ``request_address``
      - request data
      - 65
-     - top run 13
+     - top run 14
    * - top
      - qualified, ``reply_data``
      - reply data
      - 82
-     - top run 13
+     - top run 14
    * - top
      - other, ``core_rst_n``
      - resets into the lanes
      - 8
-     - top run 13
+     - top run 14
    * - top
      - reset, ``core_rst_n``
      - raw core and ring resets
      - 4
-     - top run 13
+     - top run 14
    * - top
      - static, ``u_lane*.res_pp[19]``
      - constant result bits
      - 56
-     - top run 13
+     - top run 14
 
 The lane has 50 crossings and the top 218. Sign-off's timing of both levels
 found every path between clocks timed or bounded in both modes, every
 exception with a reason and matching paths, no blanket exception, and no
 bound longer than 6.0 ns (21 exceptions in the lane, 11 in the top).
 
-``make check-gray`` measured the Gray buses of all four lanes of lane run 23
-as placed in top run 13, at the slow corner, with clocks propagated, 5% OCV
+``make check-gray`` measured the Gray buses of all four lanes of lane run 24
+as placed in top run 14, at the slow corner, with clocks propagated, 5% OCV
 and the extraction scaled by 1.12 as sign-off does. The four lanes gave the
 same figures, which are listed below. The spread runs from the early arrival
 of the faster edge to the late arrival of the slower one. The fast corner is
@@ -408,10 +408,10 @@ phase 7    0.743 ns          0.427 ns      6.0 ns and 1.0 ns
 ===== ==== ================= ============= =====================
 
 ``make check-floorplan`` traced the chains on the placed databases from which
-lane run 23 and top run 13 were routed. No chain ends on a ``stage1`` flop. The
+lane run 24 and top run 14 were routed. No chain ends on a ``stage1`` flop. The
 chains end on ``u_measure.u_band_engine.g_band[0].u_state.h2[9]``,
 ``reg_rdata[26]_reg`` and ``u_rx.words[1]`` in the lane, and on
-``mask_failures[50]``, ``u_prbs.block_errors[7]`` and ``ring_out_valid`` in the
+``mask_failures[53]``, ``u_prbs.block_errors[5]`` and ``ring_out_valid`` in the
 top. None of them is a Gray launch flop.
 
 
@@ -428,29 +428,29 @@ What was checked and what was not
    * - Every crossing has a listed scheme, and the synchronizer structure is
        present
      - sign-off's crossing check on the final database of each level, func mode
-     - lane run 23, top run 13: pass
+     - lane run 24, top run 14: pass
    * - Every crossing path is bounded, no bound is over 6.0 ns, every
        exception has a reason
      - sign-off timing (constrained, exceptions), both modes, three corners
-     - lane run 23, top run 13: pass
+     - lane run 24, top run 14: pass
    * - Gray spread within 1.0 ns and delay within 6.0 ns
      - ``make check-gray`` on every lane as placed in the top
-     - lane run 23 in top run 13: pass
+     - lane run 24 in top run 14: pass
    * - Gray coding, one bit per edge
      - assertions ``wptr_gray_step``, ``words_gray_step`` and ``rptr_gray_step``
        in ``jte_lane_rx``, active in every bench run
-     - eleven bench runs in sign-off of top run 13: pass
+     - eleven bench runs in sign-off of top run 14: pass
    * - No stale pointer compared after a restart
      - bench runs of each reset alone in mid-traffic, of a stopped lane clock
        and of a software restart
-     - sign-off bench of top run 13: pass
+     - sign-off bench of top run 14: pass
    * - Handshake across resets
      - bench runs of a ring reset and a core reset in mid-access, and of an
        access in the first cycle after each reset ends
-     - sign-off bench of top run 13: pass
+     - sign-off bench of top run 14: pass
    * - No chain ends on a synchronizer's first stage
      - ``make check-floorplan`` on the placed database
-     - placed databases of lane run 23 and top run 13: every chain item
+     - placed databases of lane run 24 and top run 14: every chain item
        passes
 
 The following were not checked by any tool, and rest on the design arguments

@@ -8,8 +8,8 @@ You place it on the chip in orientation N, with the lanes facing the SerDes
 below, the mappers above and the register ring to the west. The block routes
 on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
-The figures below come from lane run 23 and top run 13, which one
-``make signoff`` built at commit 6753295. Each table names the run behind its
+The figures below come from lane run 24 and top run 14, which one
+``make signoff`` built at commit 0577b53. Each table names the run behind its
 figures.
 
 
@@ -19,20 +19,21 @@ Outline and placement
 =================================== ================================= ===========
 Figure                              Value                             Run
 =================================== ================================= ===========
-die (x by y)                        3,652.80 x 1,659.42 um            top run 13
-core inset, west and east edges     26.88 um                          top run 13
-core inset, north and south edges   7.56 um (two rows)                top run 13
-lane partition (x by y)             877.2 x 1,304.1 um                lane run 23
-lower left corner of lane N         x = 26.88 + 907.2 N, y = 22.68 um top run 13
+die (x by y)                        3,652.80 x 1,655.64 um            top run 14
+core inset, west and east edges     26.88 um                          top run 14
+core inset, north and south edges   7.56 um (two rows)                top run 14
+lane partition (x by y)             877.2 x 1,304.1 um                lane run 24
+lower left corner of lane N         x = 26.88 + 907.2 N, y = 18.90 um top run 14
 =================================== ================================= ===========
 
-The width is set by the row of partitions. The height is the four rows
+The width is set by the row of partitions. The height is the three rows
 below the lanes, the lanes, and the 86 rows (325.08 um) of the top's strip
-above them that the die-area goal leaves (run record "Top strip, from data
-flow"). At the specification's 56% utilization of the routed cells the die
-would be 1,630.62 um high with the lanes as they are, or 1,658.99 um with each
-lane at its own 56% outline (``make check-utilization``, top run 13), so the
-die is 0.43 um taller than that outline.
+above them, one row less than the die-area goal leaves (run record "Top
+strip, from data flow", attempt A6). At the specification's 56% utilization
+of the routed cells the die would be 1,632.41 um high with the lanes as they
+are, or 1,660.78 um with each lane at its own 56% outline (``make
+check-utilization``, top run 14), so the die is 5.14 um shorter than that
+outline.
 
 Place the block in orientation N (R0). A mirror moves the pin sides away from
 the chip's floorplan, and a quarter turn also puts the TopMetal1 supply straps
@@ -50,28 +51,28 @@ from the south end of the west and east edges.
 ============ ========================================================= ======== ====================== ==========
 Edge         Pins                                                      Layer    Span (um)              Run
 ============ ========================================================= ======== ====================== ==========
-south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   745.92 to 841.92       top run 13
+south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   745.92 to 841.92       top run 14
              ``lane_rst_n0``, ``lane_clk0``
-south        the same for lane 1                                       Metal4   1,653.12 to 1,749.12   top run 13
-south        the same for lane 2                                       Metal4   2,560.32 to 2,656.32   top run 13
-south        the same for lane 3                                       Metal4   3,467.52 to 3,563.52   top run 13
-north        ``map0_cn[15:0]``, ``map0_fp``, ``map0_ready``,           Metal4   4.80 to 22.08          top run 13
+south        the same for lane 1                                       Metal4   1,653.12 to 1,749.12   top run 14
+south        the same for lane 2                                       Metal4   2,560.32 to 2,656.32   top run 14
+south        the same for lane 3                                       Metal4   3,467.52 to 3,563.52   top run 14
+north        ``map0_cn[15:0]``, ``map0_fp``, ``map0_ready``,           Metal4   4.80 to 22.08          top run 14
              ``map0_valid`` (above the west margin, 0.96 um apart)
-north        ``map1_cn[15:0]``, ``map1_valid``, ``map1_ready``,        Metal4   841.92 to 899.52       top run 13
+north        ``map1_cn[15:0]``, ``map1_valid``, ``map1_ready``,        Metal4   841.92 to 899.52       top run 14
              ``map1_fp``
-north        ``scan_in[2:0]``, ``scan_out[2:0]`` (lane 0's chains)     Metal4   868.32 to 892.32       top run 13
-north        ``scan_in[5:3]``, ``scan_out[5:3]`` (lane 1's chains)     Metal4   1,775.52 to 1,799.52   top run 13
-north        ``core_rst_n``, ``core_clk``                              Metal4   1,833.12 to 1,835.52   top run 13
-north        the same mapper pins for client 2                         Metal4   1,849.92 to 1,893.12   top run 13
-north        ``scan_in[13:12]``, ``scan_out[13:12]`` (the top's core   Metal4   2,404.32 to 2,500.32   top run 13
+north        ``scan_in[2:0]``, ``scan_out[2:0]`` (lane 0's chains)     Metal4   868.32 to 892.32       top run 14
+north        ``scan_in[5:3]``, ``scan_out[5:3]`` (lane 1's chains)     Metal4   1,775.52 to 1,799.52   top run 14
+north        ``core_rst_n``, ``core_clk``                              Metal4   1,833.12 to 1,835.52   top run 14
+north        the same mapper pins for client 2                         Metal4   1,849.92 to 1,893.12   top run 14
+north        ``scan_in[13:12]``, ``scan_out[13:12]`` (the top's core   Metal4   2,404.32 to 2,500.32   top run 14
              chains), ``test_mode``, ``scan_en``
-north        ``scan_in[8:6]``, ``scan_out[8:6]`` (lane 2's chains)     Metal4   2,682.72 to 2,706.72   top run 13
-north        the same mapper pins for client 3                         Metal4   2,757.12 to 2,800.32   top run 13
-west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,398.18 to 1,511.58   top run 13
+north        ``scan_in[8:6]``, ``scan_out[8:6]`` (lane 2's chains)     Metal4   2,682.72 to 2,706.72   top run 14
+north        the same mapper pins for client 3                         Metal4   2,757.12 to 2,800.32   top run 14
+west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,393.98 to 1,507.38   top run 14
              ``ring_out_data[15:0]``, ``ring_out_valid``,
              ``ring_rst_n``, ``scan_out[14]``, ``ring_clk``,
              ``scan_in[14]`` (the ring's chain)
-east         ``scan_in[11:9]``, ``scan_out[11:9]`` (lane 3's chains)   Metal3   1,333.08 to 1,343.58   top run 13
+east         ``scan_in[11:9]``, ``scan_out[11:9]`` (lane 3's chains)   Metal3   1,328.88 to 1,339.38   top run 14
 ============ ========================================================= ======== ====================== ==========
 
 Within each south group the SerDes pins come first, then ``lane_rst_nN`` and
@@ -88,7 +89,7 @@ chains and the test controls in the middle of the free north stretch
 between capture buffer 1 and the mask table, and the ring's chain with the
 ring.
 
-The table was read from the final database of top run 13 with
+The table was read from the final database of top run 14 with
 ``make pin-sides``, which runs ``scripts/pin_sides.tcl`` on the final database
 of each level. The script groups the block pins by bus, edge and layer and
 prints the span of their centres along the edge. Exact pin shapes are in the
@@ -102,10 +103,10 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are vertical
 TopMetal1 straps, 3.6 um wide, which alternate between ``VSS`` and ``VDD``
 every 37.8 um. The first ``VSS`` strap is centred at x = 49.68 um and the first
 ``VDD`` strap at x = 87.48 um, so each net repeats every 75.6 um. There are 48
-``VSS`` and 47 ``VDD`` straps (top run 13).
+``VSS`` and 47 ``VDD`` straps (top run 14).
 
-The straps over the strip (y = 1,329.9 um to the north edge), below the lanes
-(y = 0 to 19.4 um) and in the three channels between lanes are the top's own
+The straps over the strip (y = 1,326.3 um to the north edge), below the lanes
+(y = 0 to 15.8 um) and in the three channels between lanes are the top's own
 pins. Over each partition the straps at the same x positions are the lane's
 own TopMetal1 pins, which the top joins to its straps at both ends. Connect
 the chip's horizontal TopMetal2 straps to every TopMetal1 strap where they
@@ -120,17 +121,17 @@ pins with ideal supplies there.
 ====== ======= ================== ================== =========== ==================================
 Level  Limit   ``VDD``            ``VSS``            Run         Source
 ====== ======= ================== ================== =========== ==================================
-lane   1.5%    0.109% (1.30 mV)   0.085% (1.02 mV)   lane run 23 sign-off, ir
-top    1.5%    0.077% (0.926 mV)  0.075% (0.896 mV)  top run 13  sign-off, ir
-block  3%      0.186% (2.23 mV)   0.160% (1.92 mV)   both        sum of the two levels
+lane   1.5%    0.109% (1.30 mV)   0.085% (1.02 mV)   lane run 24 sign-off, ir
+top    1.5%    0.071% (0.846 mV)  0.074% (0.882 mV)  top run 14  sign-off, ir
+block  3%      0.179% (2.15 mV)   0.158% (1.90 mV)   both        sum of the two levels
 ====== ======= ================== ================== =========== ==================================
 
-The block therefore uses at most 0.19% of its 3%. The drop along TopMetal2,
+The block therefore uses at most 0.18% of its 3%. The drop along TopMetal2,
 in the TopVia2 connections, along TopMetal1 between two of your TopMetal2
 straps, and in the package is in neither figure and belongs to the chip.
 How much of the chip's total this leaves depends on the chip's own limit,
-which is not part of this block's specification. The block draws 165.37 mW
-at the typical corner in the bench's sustained workload (top run 13, four
+which is not part of this block's specification. The block draws 165.42 mW
+at the typical corner in the bench's sustained workload (top run 14, four
 lanes included), about 138 mA at 1.2 V.
 
 
@@ -157,7 +158,7 @@ Insertion
 ---------
 
 The mapper and ring port budgets count from the mean clock arrival at the
-block's port registers. Balance your registers on ``core_clk`` that exchange
+top's own registers. Balance your registers on ``core_clk`` that exchange
 data with ``mapN_*`` against the arrival below, measured from the block pin,
 and do the same for the ring on ``ring_clk``. The SerDes inputs count from the
 ``lane_clkN`` pin itself, so the lane clocks need no balancing.
@@ -165,26 +166,26 @@ and do the same for the ring on ``ring_clk``. The SerDes inputs count from the
 ================================================= ========= ========= ========= =============================
 Figure (ns)                                       slow      typical   fast      Run and source
 ================================================= ========= ========= ========= =============================
-``core_clk``, mean at the top's port registers    3.255     2.039     1.378     top run 12, OpenSTA (*)
-``ring_clk``, mean at the top's port registers    3.036     1.912     1.304     top run 12, OpenSTA (*)
-``test_clk``, mean at the port registers (shift)  3.234     2.027     1.371     top run 12, OpenSTA (*)
-``core_clk``, mean over all 15,945 clock pins     3.177                         top run 13, make check-clocks
-``core_clk``, longest insertion (limit 5.1)       3.749                         top run 13, make check-clocks
-``core_clk``, skew across the block (limit 0.8)   0.563                         top run 13, make check-clocks
-``lane_clkN``, longest insertion (limit 2.7)      2.508                         top run 13, make check-clocks
-``lane_clkN``, skew (limit 0.5)                   0.061                         top run 13, make check-clocks
+``core_clk``, mean at the top's registers         3.346     2.091     1.408     top run 14, make port-clock-means
+``ring_clk``, mean at the top's registers         3.066     1.932     1.320     top run 14, make port-clock-means
+``test_clk``, mean at the top's registers (shift) 3.319     2.076     1.400     top run 14, make port-clock-means
+``core_clk``, mean over all 15,945 clock pins     3.198                         top run 14, make check-clocks
+``core_clk``, longest insertion (limit 5.1)       3.768                         top run 14, make check-clocks
+``core_clk``, skew across the block (limit 0.8)   0.567                         top run 14, make check-clocks
+``lane_clkN``, longest insertion (limit 2.7)      2.508                         top run 14, make check-clocks
+``lane_clkN``, skew (limit 0.5)                   0.061                         top run 14, make check-clocks
 ================================================= ========= ========= ========= =============================
 
 These arrivals include a ``sg13g2_buf_4`` that the SDC puts in front of every
 input, clock pins too. Your clock driver takes its place. The means at the
-port registers were read with OpenSTA and the SDC's own mean-arrival helper
-on the final database and extraction of top run 12, one corner at a time.
-(*) They were not measured again on top run 13, whose layout differs from
-top run 12's in the margins and in lane 0's mapper pins, so they are top run
-12's and an estimate for top run 13; the sign-off of top run 13 read its
-worst port skew at 0.439 ns (0.379 ns in the scratch sign-off of top run
-12's layout). The flat figures come from ``make check-clocks`` at the slow
-corner only.
+top's registers are the reference that the SDC's mean-arrival helper gives
+the port budgets: the mean over the top's own registers of each clock (2,833
+on ``core_clk``, 302 on ``ring_clk``, 3,135 on ``test_clk``; SRAMs and lanes
+left out). ``make port-clock-means`` reads them with OpenROAD from the final
+database and extraction of top run 14, one corner and mode at a time
+(scripts/port_clock_means.tcl). The sign-off of top run 14 read the worst
+port-register skew from these means at 0.396 ns (``test_clk``, slow corner).
+The flat figures come from ``make check-clocks`` at the slow corner only.
 
 
 Port budgets
@@ -215,8 +216,8 @@ reset pin to its first register is bounded at 6.0 ns, and its hold check is
 removed. ``scan_en`` and ``test_mode`` are constant in each mode and are not
 timed.
 
-With these budgets the timing checks in the sign-off of top run 13 passed
-with +0.492 ns worst setup slack (func, slow corner) and +0.050 ns worst hold
+With these budgets the timing checks in the sign-off of top run 14 passed
+with +0.524 ns worst setup slack (func, slow corner) and +0.074 ns worst hold
 slack (fast corner, both modes), and every port register was within the skew limit
 of the mean.
 
@@ -256,11 +257,11 @@ without lockup latches.
 ========================= ======== ============ ============ =================
 Chains                    Level    Domain       Flops each   Run
 ========================= ======== ============ ============ =================
-0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 23
-2, 5, 8, 11               lane N   lane_clkN    127          lane run 23
-12                        top      core_clk     1,416        top run 13
-13                        top      core_clk     1,417        top run 13
-14                        top      ring_clk     302          top run 13
+0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 24
+2, 5, 8, 11               lane N   lane_clkN    127          lane run 24
+12                        top      core_clk     1,416        top run 14
+13                        top      core_clk     1,417        top run 14
+14                        top      ring_clk     302          top run 14
 ========================= ======== ============ ============ =================
 
 Lane N holds chains 3N to 3N + 2. The longest chain takes 1,639 shift cycles,
@@ -275,7 +276,7 @@ Keep-outs
 
 * Routing layers Metal1 to TopMetal1 are the block's over its whole outline.
   Route the chip's signals over the block only on TopMetal2, beside your
-  supply straps. Top run 13 uses 285.94 um of TopMetal1 for its own signals.
+  supply straps. Top run 14 uses 265.7 um of TopMetal1 for its own signals.
 * The block's TopMetal1 straps run to the north and south edges of the die.
 * The block has no cells within 26.88 um of its west and east edges and
   within 7.56 um of its north and south edges. Its pins lie on the die edge.

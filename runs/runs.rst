@@ -484,6 +484,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.2%
      - Make signoff, lane run 23, top run 13
+   * - jte_lane
+     - Run 24, one make signoff from an empty build folder at 0577b53 (GDS equal to run 23's); sign-off
+     - final, GDS; sign-off PASS, release run PASS
+     - +0.162 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.2%
+     - Make signoff, lane run 24, top run 14
    * - jte_top
      - First synthesis
      - synthesis
@@ -815,6 +825,36 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 51.3%
      - Make signoff, lane run 23, top run 13
    * - jte_top
+     - Scratch A6, 85-row strip over four south rows, at 9a79d88; stopped in the first repair round of global routing
+     - global route
+     - -7.042 (global route, round 1)
+     -
+     - +0.051 (global route)
+     - 3 (Metal3 2, Metal5 1)
+     -
+     - 49.3% (placed)
+     - Top strip, from data flow (A6)
+   * - jte_top
+     - Scratch A6, 86-row strip over three south rows (the floorplan code of 0577b53); sign-off
+     - final, GDS (equal to run 14's); sign-off PASS
+     - +0.524 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 52.1%
+     - Top strip, from data flow (A6)
+   * - jte_top
+     - Run 14, one make signoff from an empty build folder at 0577b53; sign-off
+     - final, GDS; sign-off PASS, release run PASS
+     - +0.524 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 52.1%
+     - Make signoff, lane run 24, top run 14
+   * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted
      - +0.247
@@ -852,4 +892,8 @@ and top run 12 were built by one ``make signoff`` from an empty build folder;
 the machine was shut down during the top's sign-off, and the build folder
 went with it. Lane run 23 and top run 13 were built, signed off and checked
 by one ``make signoff`` from an empty build folder, and a scratch build of
-the same commit gave the same GDS at both levels.
+the same commit gave the same GDS at both levels. Lane run 24 and
+top run 14 were built, signed off and checked by one ``make signoff`` from an
+empty build folder; lane run 24's GDS equals lane run 23's, and top run 14's
+equals that of the A6 scratch run of the same floorplan. The A6 scratch runs
+used lane run 23's views.

@@ -395,8 +395,9 @@ A5, the mapper port on the north, narrower margins
       the north edge.
     - The west and east margins shrink from 28.8 to 26.88 um, four sites
       each. The die, 3,652.80 x 1,659.42 um (6,061,529 um2), stays at 86
-      strip rows and four south rows and now lies inside the outline that
-      56% gives for the routed cells as well as inside the goal.
+      strip rows and four south rows. The change was meant to bring the
+      die inside the outline that 56% gives for the routed cells; it did
+      not, since that outline narrows with the die (below, and A6).
 
     On lane views from placement, a quick route (30 iterations, Metal3 at
     0.3, the flow's blockages) read 0 overflow. The flow's own stages then
@@ -411,48 +412,112 @@ A5, the mapper port on the north, narrower margins
     GDS byte for byte and passed sign-off at both levels; the top's
     utilization check still fails (below).
 
+A6, one row less, for the utilization check
+    Top run 13 failed only the project's utilization check, by 0.43 um of
+    height, and the check compares heights at the core's width, so the die
+    has to lose one row. Both ways to take it were run through the flow's
+    own stages in scratch copies of the A5 floorplan, with the routed
+    lane's views of lane run 23 and 8 threads. Each gives a die of
+    3,652.80 x 1,655.64 um (6,047,722 um2).
+
+    ================================= ============ =========== ==================
+    Floorplan, one row shorter        Placed WNS   Tree stage  Flow global route
+                                      (ideal)
+    ================================= ============ =========== ==================
+    85-row strip, four south rows     -0.307 ns    +0.098 ns   3 overflow after
+    (commit 9a79d88)                                           100 iterations,
+                                                               round 1 -7.042 ns,
+                                                               stopped
+    86-row strip, three south rows    +0.208 ns    +0.058 ns   0 overflow after
+    (commit 0577b53)                                           9 iterations,
+                                                               rounds -0.803,
+                                                               -0.156, +0.110 ns
+    ================================= ============ =========== ==================
+
+    The 85-row strip's route ended its congestion iterations with
+    ``Metal3 ... 1 / 0 / 2`` and ``Metal5 ... 1 / 0 / 1`` (``GRT-0115
+    Global routing finished with congestion``), and its first repair round
+    was still running 60 minutes later, so it was stopped. Its three cells
+    with overflow lie in one column at x 2,462.4 to 2,469.6 um, over the
+    bonded PRBS checker (``u_prbs``, about a third of whose 32,298 um2 sits
+    between x 2,380 and 2,550 um), each at one track over a capacity of 24
+    (13 in the gcell that the lane's edge cuts). A quick route of the same
+    placement with three iterations left 16 such cells, in five columns,
+    and every one of those columns holds a TopMetal1 strap. Where a strap crosses
+    a rail of its own net, the power grid's via stack from Metal1 to
+    TopMetal1 puts a pad 3.57 um long on Metal3 (0.2 um high) and two on
+    Metal5 (3.57 by 0.2 um, and 2.3 by 0.62 um for the TopVia1 landing)
+    over the rail, which lies on a track of both layers; the larger Metal5
+    pad also comes within spacing of the two tracks beside it. The route reads a capacity of 24 in these columns, against
+    about 27 that 17 tracks of 0.42 um per 7.2 um gcell give at the
+    layers' adjustments (Metal3 0.3, Metal5 0.1) where no pad lies; this
+    second figure is computed, not read from the router. Every east-west
+    net of the strip crosses a strap column every 37.8 um, and the columns
+    are the same at every strip
+    height; one row less took the last of the margin there.
+
+    The south rows held 40 ``sg13g2_buf_4`` port buffers and their 40
+    diodes under lane 0 in top run 13 (798 um2, about 6% of the four rows
+    under the lane), so three rows hold them. Under A4 the same 86 rows over
+    three south rows did not converge (above); with A5's floorplan the flow's
+    route converged, so the flow takes that floorplan. Its scratch run went
+    on through the detailed route (``router markers 0``, one antenna
+    violation, repaired in the ECO's first round), the ECO (``eco: 9_drt
+    extracted worst setup 0.422 ns, worst hold -0.062 ns``, one cell added;
+    ``eco: 9_eco extracted worst setup 0.422 ns, worst hold 0.050 ns``),
+    the two hold passes (no delay cell added) and finishing, at +0.422 /
+    +0.050 ns and 52.1%. Its own utilization check passed: ``die 6047722
+    um2 against the outline's 6066497 um2  ok``.
+
+.. figure:: top_strip_a6_congestion.png
+   :alt: Global-route overflow of the 85-row strip
+
+   A6, 85-row strip over four south rows: the three cells with overflow
+   after the flow's 100 congestion iterations (red), on the placement, in
+   the column of the TopMetal1 strap at x 2,468.9 um.
+
 Result
 ======
 
-A5 closes the goal's strip in the flow, with every mapper pin on the
-north edge. Top run 13, built by one ``make signoff`` from an empty build
-folder at commit 6753295, has an 86-row strip (325.08 um) and a die of
-3,652.80 x 1,659.42 um (6,061,529 um2), inside the goal of 6,068,300 um2,
-and passes sign-off; ``signoff run --release`` passes both levels
-(runs/make_signoff_runs_23_13.rst).
+A6 closes the goal's strip in the flow inside both the die-area goal and the
+project's utilization check, with every mapper pin on the north edge. Top
+run 14, built by one ``make signoff`` from an empty build folder at commit
+0577b53, has an 86-row strip (325.08 um) above three south rows and a die of
+3,652.80 x 1,655.64 um (6,047,722 um2), inside the goal of 6,068,300 um2 and
+the 6,066,497 um2 outline that 56% gives for its routed cells; it passes
+sign-off, and ``signoff run --release`` passes both levels
+(runs/make_signoff_runs_24_14.rst).
 
-=========================== =============== =============== ===============
-Figure                      Top run 11      A3 (scratch)    Top run 13
-=========================== =============== =============== ===============
-strip                       438.48 um       317.52 um       325.08 um
-die                         6,510,209 um2   6,067,902 um2   6,061,529 um2
-flow's global route         0, +0.057 ns    0, -1.893 ns    0, +0.074 ns
-detailed route              0 markers       0 markers       0 markers
-setup, sign-off             +0.382 ns       +0.276 ns       +0.492 ns
-hold, sign-off              +0.037 ns       -0.607 ns       +0.050 ns
+=========================== =============== =============== =============== ===============
+Figure                      Top run 11      A3 (scratch)    Top run 13      Top run 14
+=========================== =============== =============== =============== ===============
+strip                       438.48 um       317.52 um       325.08 um       325.08 um
+south rows                  6               6               4               3
+die                         6,510,209 um2   6,067,902 um2   6,061,529 um2   6,047,722 um2
+utilization check           fails           not run         fails           passes
+flow's global route         0, +0.057 ns    0, -1.893 ns    0, +0.074 ns    0, +0.110 ns
+detailed route              0 markers       0 markers       0 markers       0 markers
+setup, sign-off             +0.382 ns       +0.276 ns       +0.492 ns       +0.524 ns
+hold, sign-off              +0.037 ns       -0.607 ns       +0.050 ns       +0.074 ns
                                             (shift)
-worst port skew             0.214 ns        2.699 ns        0.439 ns
+worst port skew             0.214 ns        2.699 ns        0.439 ns        0.396 ns
                                             (test_clk)
-antenna violations          0               1               0
-sign-off                    OPEN (die)      FAIL            PASS
-=========================== =============== =============== ===============
+antenna violations          0               1               0               0
+sign-off                    OPEN (die)      FAIL            PASS            PASS
+=========================== =============== =============== =============== ===============
 
-.. figure:: top_run13_congestion.png
-   :alt: Global-route congestion of top run 13
+.. figure:: top_run14_congestion.png
+   :alt: Global-route congestion of top run 14
 
-   Top run 13 at the flow's global route: no cell with overflow.
+   Top run 14 at the flow's global route: no cell with overflow.
 
-What remains is the project's own utilization check, which holds the die to
-the outline that 56% gives for the routed cells at the same width: 1,658.99
-um of height in top run 13, against the die's 1,659.42 um (6,059,973 um2
-against 6,061,529 um2). Narrowing the margins made the die smaller but not
-the check's gap, since the outline narrows with it; only a die one row
-shorter passes, and a die one row shorter did not route in the flow in three
-tries under A4 (with lane 0's mapper pins on the west edge). It was not tried
-with A5's floorplan. The margin of the goal's strip is small. Each change of
-the floorplan gives a new placement, and global routing then either
-converges within a few dozen congestion iterations or stays congested.
-Lowering that demand for good needs a change of the data flow, such as
-narrower register read data from the units that combine lanes, or the
-failure counters and result queues of each lane moved into the lane, which
-changes the lane's ports. Neither was attempted here.
+The margin of the goal's strip is small. Each change of the floorplan gives a
+new placement, and global routing then either converges within a few dozen
+congestion iterations or stays congested: at 85 rows over four south rows it
+stayed at 3 overflow, in columns where the power grid's via stacks take
+Metal3 and Metal5 tracks, and at 86 rows over three south rows, the same die,
+it converged after 9. Lowering the strip's east-west demand for good needs a
+change of the data flow, such as narrower register read data from the units
+that combine lanes, or the failure counters and result queues of each lane
+moved into the lane, which changes the lane's ports. Neither was attempted
+here.

@@ -12,32 +12,32 @@ per stage, driven by make.
 
 ![Routed top level with the four lane partitions](runs/jte_top_final.png)
 
-Release 1.1. The figures come from lane run 23 and top run 13, which one `make signoff
+Release 1.1. The figures come from lane run 24 and top run 14, which one `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` built, signed off and checked from an empty build folder at
-commit 6753295 (runs/make_signoff_runs_23_13.rst). Both levels pass sign-off (`SIGNOFF PASS`):
+commit 0577b53 (runs/make_signoff_runs_24_14.rst). Both levels pass sign-off (`SIGNOFF PASS`):
 the lane partition `jte_lane`, and the top `jte_top`, which reads the lane as a signed-off
-block and now lies inside its die-area goal. One own check stays open: the top's die is 0.03%
-over the 56% outline of its routed cells. See "Closed and open" below.
+block and lies inside its die-area goal. Every own check of `make -k checks` passes, the top's
+utilization included. See "Closed and open" below.
 
 ## Targets and measured results
 
-Figures come from lane run 23 and top run 13, their sign-off runs and `make -k checks` in the same
+Figures come from lane run 24 and top run 14, their sign-off runs and `make -k checks` in the same
 `make signoff`. Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C
 with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DRC markers | 0 | lane 0; top 0 | sign-off of lane 23 and top 13 |
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.162 ns; top +0.492 ns | sign-off of lane 23 and top 13 |
-| hold, slow and fast, both modes | slack >= 0 | lane +0.056 ns; top +0.050 ns; flat timing +0.034 ns (func) and +0.034 ns (shift), fast corner | sign-off; make checks |
-| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.749 ns at most; skew 0.474 to 0.475 ns in each lane, 0.317 ns in the top | make checks (flat, top run 13) |
-| core_clk skew across the block | <= 0.8 ns | 0.563 ns | make checks (flat, top run 13) |
-| lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.508 ns at the block (built to about 2.5 ns for shift-mode port skew) / 0.061 ns | make checks (flat, top run 13) |
-| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.427 / 0.743 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 23, top run 13; runs/gray_report.rst) |
-| utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,143,957 um2 against 1,168,843 um2; top 51.3%, die 6,061,529 um2 against 6,059,973 um2 (open) | make check-utilization |
-| die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,061,529 um2 | sign-off goals |
-| static IR drop | 1.5% per level | lane 0.109%; top 0.077% | sign-off of both |
-| power, typical | - | lane 33.18 mW; top 165.37 mW (four lanes included) | sign-off of both |
+| DRC markers | 0 | lane 0; top 0 | sign-off of lane 24 and top 14 |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.162 ns; top +0.524 ns | sign-off of lane 24 and top 14 |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.056 ns; top +0.074 ns; flat timing +0.033 ns (func) and +0.033 ns (shift), fast corner | sign-off; make checks |
+| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.768 ns at most; skew 0.474 to 0.475 ns in each lane, 0.283 ns in the top | make checks (flat, top run 14) |
+| core_clk skew across the block | <= 0.8 ns | 0.567 ns | make checks (flat, top run 14) |
+| lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.508 ns at the block (built to about 2.5 ns for shift-mode port skew) / 0.061 ns | make checks (flat, top run 14) |
+| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.427 / 0.743 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 24, top run 14; runs/gray_report.rst) |
+| utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,143,957 um2 against 1,168,843 um2; top 52.1%, die 6,047,722 um2 against 6,066,497 um2 | make check-utilization |
+| die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,047,722 um2 | sign-off goals |
+| static IR drop | 1.5% per level | lane 0.109%; top 0.074% | sign-off of both |
+| power, typical | - | lane 33.18 mW; top 165.42 mW (four lanes included) | sign-off of both |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
 | cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
 | SRAMs | 15 | 15 | |
@@ -46,10 +46,11 @@ with 5% OCV.
 
 Closed: RTL of both levels, the bench and model, the flow from synthesis to GDS with an ECO stage
 on the extracted route, one `make signoff` from an empty build folder that builds both levels,
-signs them off and runs the own checks (lane run 23, top run 13), sign-off of both levels with the
-top inside its die-area goal (an 86-row strip of 325.08 um, runs/top_strip_redesign.rst, attempts
-A4 and A5), the own checks but one (Gray buses, clocks, flat timing of both modes at both corners, scan
-shift, four-state, the lane's utilization), the hand-off views (`make handoff`), the late lane
+signs them off and runs the own checks (lane run 24, top run 14), sign-off of both levels with the
+top inside its die-area goal (an 86-row strip of 325.08 um above three south rows,
+runs/top_strip_redesign.rst, attempts A4 to A6), every own check of `make -k checks` (Gray buses,
+clocks, flat timing of both modes at both corners, scan shift, four-state, utilization of both
+levels), the hand-off views (`make handoff`), the late lane
 reply (the executor drops a reply owed to a timed-out access; unit test `make unit-tests`), the
 one-step rule of `serdes_phase` in every bench run with an assertion on it, and the ECO's RSZ-0074
 (runs/eco_rsz0074.rst). Every mutant survivor has an answer (runs/mutant_survivors.rst): the top's
@@ -57,15 +58,7 @@ one-step rule of `serdes_phase` in every bench run with an assertion on it, and 
 `make capture-wrap`, and the other six are proved equivalent with sby (`make equivalence`, nine
 proofs, each also seen to fail on a mutation that changes an output).
 
-Open, with its figure in signoff/pending:
-
-- The top's utilization check. Its die, 3,652.80 x 1,659.42 um (6,061,529 um2), lies inside
-  the die-area goal of 6,068,300 um2, but 0.43 um taller than the 1,658.99 um that the 56%
-  outline of its routed cells gives (6,059,973 um2), so `make check-utilization` fails on the top
-  and `make signoff` ends with an error. The check compares heights at the core's width, so only
-  a die one row shorter passes it; such a die (an 85-row strip, or 86 rows above three south
-  rows) did not route in the flow in three tries (attempt A4 of runs/top_strip_redesign.rst), and
-  was not tried with the floorplan of top run 13.
+Open, with its figure in signoff/pending: none.
 
 Also open, outside signoff/pending:
 
@@ -76,15 +69,16 @@ Also open, outside signoff/pending:
   and the next core edge, where the mutant differs. No check at the chip pins can see it.
 - The late-reply case is tested at the executor's ports only, since no pin can make a lane answer
   late.
-- At 86 rows the top routes in the flow, but the margin is small: the same rules at 84 rows
-  gave 0 overflow in one placement and 265 in another whose test pins lay 2.4 um apart.
+- The top's strip routes in the flow at 86 rows above three south rows, but the margin is small:
+  85 rows above four south rows, the same die, stayed at 3 overflow after the route's congestion
+  iterations (attempt A6), and at 84 rows the same rules gave 0 overflow in one placement and
+  265 in another whose test pins lay 2.4 um apart.
 - The project's floorplan check (`make check-floorplan`) holds placed utilization to 56 +- 5%.
-  It is run in CI on the lane only; on the top's placed database it reads 48.5% and fails.
-- The flat func hold at the fast corner is +0.034 ns, the smallest hold margin of the build
-  (`u_ring.pass_valid[2]` to `u_ring.packet_length[0]`).
-- The mean clock arrivals at the top's port registers in doc/integration.rst (the reference for
-  the mapper, ring and test port budgets) were measured on top run 12 and not again on top run
-  13, whose margins and lane 0 mapper pins differ; they stand there as estimates.
+  It is run in CI on the lane only; on the top's placed database (top run 14) it reads 49.5% and
+  fails. `make check-utilization`, which holds each die to the 56% outline of its routed cells,
+  passes on both levels.
+- The flat func hold at the fast corner is +0.033 ns, the smallest hold margin of the build
+  (`u_lane2/map_valid` to `u_map2.input_valid`, top run 14).
 
 ## Releases
 
@@ -94,25 +88,29 @@ the IHP SG13G2 kit.
 
 ### Release 1.1
 
-Release 1.1 is the flow of commit 6753295, which built lane run 23 and top run 13. The commits
-after it change only records, documents, comments and the reasons in signoff/pending. Against
-release 1.0 it closes the top's die-area goal: the strip above the lanes is 86 rows (325.08 um)
-instead of 438.48 um, the die 3,652.80 x 1,659.42 um (6,061,529 um2, 6.9% smaller), and every
-mapper pin enters on the north edge as the specification's physical plan wants. To get there the test
-pins sit beside the ends of their chains, the mapper pins beside each lane's own, the ring's port
-registers beside the ring pins, routing blockages keep the strip's nets out of the margins and
-the channels, Metal3 keeps 0.3 of its tracks back at the top, the hold ECO runs in both modes and
-repairs antennas last, and the ECO buffers drivers that repair_design leaves over a limit. The
-lane's flow and RTL are unchanged since lane run 21. `signoff run --release` on the build
-of lane run 23 and top run 13:
+Release 1.1 is the flow of commit 0577b53, which built lane run 24 and top run 14. The commits
+after it change only records, documents, comments and signoff/pending, and add
+`make port-clock-means`, which reads a figure of the integration notes and builds nothing.
+Against release 1.0 it closes the top's die-area goal: the strip above the lanes is 86 rows
+(325.08 um) instead of 438.48 um, above three south rows instead of six, so the die is 3,652.80 x
+1,655.64 um (6,047,722 um2, 7.1% smaller) and lies inside the 56% outline of its routed cells as
+well, and every mapper pin enters on the north edge as the specification's physical plan wants.
+To get there the test pins sit beside the ends of their chains, the mapper pins beside each lane's
+own, the ring's port registers beside the ring pins, routing blockages keep the strip's nets out
+of the margins and the channels, Metal3 keeps 0.3 of its tracks back at the top, the hold ECO
+runs in both modes and repairs antennas last, and the ECO buffers drivers that repair_design
+leaves over a limit. The lane's flow and RTL are unchanged since lane run 21, and lane run 24's
+GDS equals lane run 23's. `signoff run --release` on the build of lane run 24 and top run 14:
 
 | level | verdict | open |
 |---|---|---|
 | jte_lane | SIGNOFF PASS (30 passed) | none |
 | jte_top | SIGNOFF PASS (31 passed) | none |
 
-What stays open, and why: the top's own utilization check, 0.03% over, because one row less did
-not route in the flow (see "Closed and open").
+An earlier build of release 1.1's flow, commit 6753295 (lane run 23, top run 13, an 86-row strip
+above four south rows, 6,061,529 um2), passed sign-off and both release runs but failed the
+top's utilization check by 0.43 um of height (runs/make_signoff_runs_23_13.rst); 0577b53 takes
+that row from the south rows.
 
 ### Release 1.0
 
@@ -127,9 +125,8 @@ To rebuild a release from a clean checkout of its commit, with the kit under
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make handoff
 
-The first took 153 minutes on 15 cores for lane run 23 and top run 13, with a scratch run of
-the top beside it, and ends with an error while the top's
-utilization check fails. Results repeat exactly at `THREADS=8`.
+The first took 187 minutes on 15 cores for lane run 24 and top run 14, with scratch runs
+of the top beside it for part of the time. Results repeat exactly at `THREADS=8`.
 
 ## Using the repository
 
@@ -140,8 +137,9 @@ utilization check fails. Results repeat exactly at `THREADS=8`.
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
-| `make gray-report LANE_RUN=23 TOP_RUN=13 FLOW_COMMIT=6753295` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; the lane's sign-off runs beside the top's layout and the checks beside the top's sign-off; about 150 minutes at `THREADS=8`) |
+| `make gray-report LANE_RUN=24 TOP_RUN=14 FLOW_COMMIT=0577b53` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
+| `make port-clock-means` | prints the mean clock arrival at the top's registers, the reference of the port budgets, for each corner and mode from the routed top (the insertion table of doc/integration.rst) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; the lane's sign-off runs beside the top's layout and the checks beside the top's sign-off; about 150 to 190 minutes at `THREADS=8`) |
 | `make equivalence`, `make capture-wrap` | the sby proofs of mutant survivors and the long capture-period run (outside CI; the capture run builds for about 13 minutes) |
 | `make cases` | rewrites tests/cases from the reference model in model/ |
 | `make handoff` | copies the GDS, the lane's LEF and Liberty, netlists, SPEF and SDC of both levels from the final build into build/handoff, with a manifest of sizes and SHA-256 (`make pin-sides` prints the pins of each final database) |
