@@ -89,8 +89,9 @@ the IHP SG13G2 kit.
 ### Release 1.1
 
 Release 1.1 is the flow of commit 0577b53, which built lane run 24 and top run 14. The commits
-after it change only records, documents, comments and signoff/pending, and add
-`make port-clock-means`, which reads a figure of the integration notes and builds nothing.
+after it change only records, documents and signoff/pending. Its flow includes `make
+port-clock-means` (commit 37757f1), which reads a figure of the integration notes and builds
+nothing.
 Against release 1.0 it closes the top's die-area goal: the strip above the lanes is 86 rows
 (325.08 um) instead of 438.48 um, above three south rows instead of six, so the die is 3,652.80 x
 1,655.64 um (6,047,722 um2, 7.1% smaller) and lies inside the 56% outline of its routed cells as
