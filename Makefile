@@ -47,6 +47,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.v.hash
 include flow/pnr.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/power.mk
 
 # Continuous integration
 # Mutants join the bench checks from the first landing whose testbench passes,

@@ -127,3 +127,14 @@ check-scan: check-views $(CHECKS_DIR)/cells/cells.v
 	    vvp -n $(CHECKS_DIR)/scan/$$level/scan.vvp | tee $(CHECKS_DIR)/scan/$$level/sim.log || status=1; \
 	    grep -q '^ok   scan' $(CHECKS_DIR)/scan/$$level/sim.log || status=1; \
 	done; exit $$status
+
+# Clock tree structure of one level at one stage: sinks, insertion by part,
+# cells by kind, size and level (a figure for the records, not a check)
+CLOCK_TREE_CORNER ?= slow_1p08V_125C
+.PHONY: clock-tree-report
+clock-tree-report:
+	@LEVEL=$(LEVEL) BUILD_DIR=build/$(LEVEL) STAGE=$(STAGE) CORNER=$(CLOCK_TREE_CORNER) THREADS=1 \
+	    SDC=constraints/$(LEVEL)_func.sdc LANE_DIR=build/jte_lane \
+	    openroad -no_init -exit scripts/clock_tree_report.tcl > build/$(LEVEL)/logs/clock_tree_$(STAGE).log 2>&1 \
+	    || { tail -20 build/$(LEVEL)/logs/clock_tree_$(STAGE).log; exit 1; }
+	@cat build/$(LEVEL)/reports/clock_tree_$(STAGE)_$(CLOCK_TREE_CORNER).rpt

@@ -74,14 +74,44 @@ if {$design eq "jte_lane"} {
     detailed_placement
 }
 
-# Build every tree
+# Split the gates into leaf groups
+source flow/clock_gates.tcl
+split_clock_gates 8 sg13g2_buf_8
+detailed_placement
+
+# Build the free trees
 # Liberty's fanout limit of 8 holds for clock buffers too, so no leaf cluster
 # has more than 8 sinks. The trees carry no non-default rule, because timing
-# repair after the tree stops on one (ODB-0445).
+# repair after the tree stops on one (ODB-0445). The gates are sinks of the
+# free trees, and the tree builder adds no dummy loads, which drew power
+# without a register behind them.
+#
+# At the top the lanes come off the core clock while the tree is built, and
+# the tree builder takes every sink into one tree (-no_insertion_delay).
+# With insertion delays it builds a second tree for the gates and tables,
+# on which the lanes hang too, so that the delay that the top's registers
+# need to meet the lanes' (delay_top_registers) reached only the ungated
+# registers: the first top run with gates had 1.76 ns of core_clk spread.
+set tree_options {}
+set lane_clock_pins {}
+if {$design eq "jte_top"} {
+    set tree_options -no_insertion_delay
+    foreach lane [insts_of jte_lane] {
+        set iterm [$lane findITerm core_clk]
+        lappend lane_clock_pins $iterm
+        $iterm disconnect
+    }
+}
 puts "cts: building the clock trees"
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 100 -apply_ndr none -clk_nets [clock_root_nets] -dont_use_dummy_load \
+    {*}$tree_options
+set core_clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+foreach iterm $lane_clock_pins {
+    $iterm connect $core_clock_net
+}
+estimate_parasitics -placement
 
 # Tap the SRAM clocks early
 # The tree builder delays the SRAM clock pins to the registers' insertion
@@ -165,6 +195,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/lane_clock_tap.tcl
 
+# Size the leaf buffers for their registers, then balance the gated
+# registers against the ungated ones
+size_leaf_buffers 0.12
+balance_clock_gates [lindex $corners 0]
+remove_unloaded_clock_buffers $block
+estimate_parasitics -placement
+
 # Lane clock insertion
 # In shift mode one test clock reaches every clock port, and sign-off holds
 # each port register within 1.2 ns of the mean register arrival, which the
@@ -189,6 +226,9 @@ if {$design eq "jte_top"} {
     estimate_parasitics -placement
     pad_lane_clocks [lindex $corners 0]
     delay_top_registers [lindex $corners 0]
+    tap_tables_early [lindex $corners 0] 1.8
+    remove_unloaded_clock_buffers $block
+    estimate_parasitics -placement
 
     # Ring clock against the core tree
     # For the same shift-mode rule the ring tree, 0.94 ns by the tree builder

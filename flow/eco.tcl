@@ -198,7 +198,11 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
         }
     }
     report_line $report "eco: [dict size $changed_insts] cells added, resized or moved; $rerouted nets routed again"
-    global_route -end_incremental
+    # The incremental route ends with congestion where new hold buffers
+    # crowd a busy tile (lane run 25: ten buffers beside the wander table's
+    # inputs). The detailed router then resolves it, and its markers are
+    # counted below.
+    global_route -end_incremental -allow_congestion
     detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
     # Antennas on the new wires

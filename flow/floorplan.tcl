@@ -3,6 +3,10 @@
 source flow/setup.tcl
 read_netlist $::env(NETLIST)
 
+# Fold gates that synthesis put behind the RTL's gates
+source flow/clock_gates.tcl
+merge_cascaded_gates
+
 # Scan twin of each flop
 set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

@@ -42,26 +42,18 @@ set south_rows 3
 set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 
 # Strip height
-# The strip takes the rows that the die-area goal leaves (the outline that
-# 56% gives, with the lanes at their own 56% outline), less one: 86 rows
-# above three south rows. Its height comes from the goal, not from a factor
-# on the cells' own 56% height. Up to release 1.0 the strip kept 1.5 times
-# that height (438.48 um), since the goal's strip overflowed in global
-# routing with the tables in the middle and sent long nets round the lanes
-# with them off it (record of the strip's redesign, attempts A0 to A3).
-# Global routing now holds back less of Metal3 at the top, the routing
-# blockages below keep the strip's nets out of the south rows and margins,
-# the test pins sit beside the ends of their chains and the mapper pins
-# beside the lanes' own (attempts A4 and A5). The row less keeps the die
-# inside the outline that 56% gives for the routed cells as well, which lay
-# 0.43 um of height under the goal's rows in top run 13. It comes from the
-# south rows, not the strip: an 85-row strip above four south rows left
-# global routing at 3 overflow after its congestion iterations, in the
-# columns of the TopMetal1 straps (attempt A6).
+# The strip takes the rows that 56% gives for the top's own cells and tables,
+# and four more for routing. The utilization check counts each lane at its
+# own 56% outline, and a routed lane lies about five rows inside it, so the
+# die stays inside the block's outline. Up to release 1.1 the strip took
+# the rows that the die-area goal left, less one (86); release 1.2's clock
+# gating took a quarter of the top's cells, and with them the rows that
+# such a strip would have left empty.
+set routing_rows 4
 set die_area_goal 6068300.0
 set goal_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]
 set strip_56 [expr {int(ceil($strip_area / $core_width / $row_height))}]
-set strip_rows [expr {$goal_rows - 1}]
+set strip_rows [expr {$strip_56 + $routing_rows}]
 puts [format "top strip %d rows; %d at 56%% of its own cells and tables, %d inside the die-area goal" \
     $strip_rows $strip_56 $goal_rows]
 

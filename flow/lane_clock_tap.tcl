@@ -68,8 +68,8 @@ proc tap_lane_clocks {corner} {
 proc delay_top_registers {corner} {
     set lane_times [dict values [lane_register_arrivals $corner]]
     set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
-    # Each buffer goes right after the root buffer of the register tree.
-    set root [[[ord::get_db_block] findNet core_clk_regs] getFirstOutput]
+    # Each buffer goes right after the root buffer of the tree.
+    set root [[[ord::get_db_block] findNet clknet_0_core_clk] getFirstOutput]
     for {set count 0} {$count < 20} {incr count} {
         set top_mean [top_register_mean core_clk $corner]
         puts [format "cts: lane registers at %.3f ns, top registers at %.3f ns" $lane_mean $top_mean]
@@ -136,5 +136,54 @@ proc delay_clock_tree {clock target corner} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [[$bterm getNet] getName] -location $location \
             -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count
         estimate_parasitics -placement
+    }
+}
+
+# Move each table's clock pin up its branch to the net nearest the given lead
+# over the mean of the top's registers
+# The tables sit in the top's one tree, at the registers' insertion, and an
+# SRAM's read path binds while its inputs have time to spare. Release 1.1
+# clocked the tables 1.8 ns before the registers.
+proc tap_tables_early {corner lead} {
+    set target [expr {[top_register_mean core_clk $corner] - $lead}]
+    foreach sram [insts_of RM_IHPSG13_*] {
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            # The buffer beside the pin moves with it.
+            set local [$net getFirstOutput]
+            if {$local ne "NULL" && [string match sram_clock_* [[$local getInst] getName]]} {
+                set iterm [[$local getInst] findITerm A]
+                set net [$iterm getNet]
+            }
+            set best $net
+            set best_error inf
+            set upstream $net
+            while {$upstream ne "NULL"} {
+                set driver [$upstream getFirstOutput]
+                if {$driver eq "NULL"} {
+                    set arrival 0.0
+                } elseif {[catch {pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" core_clk $corner} arrival]} {
+                    # A table on the ring clock keeps its place.
+                    break
+                }
+                set error [expr {abs($arrival - $target)}]
+                if {$error < $best_error} {
+                    set best $upstream
+                    set best_error $error
+                }
+                if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                    break
+                }
+                set upstream [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$best ne $net} {
+                puts "cts: [$sram getName] clock tapped from [$best getName]"
+                $iterm disconnect
+                $iterm connect $best
+            }
+        }
     }
 }

@@ -60,7 +60,7 @@ $(LANE_DIR)/final.gds: FORCE
 endif
 
 # Floorplan
-$(BUILD)/2_floorplan.odb.hash: $(NETLIST) $(SDC) $(TOP_INPUTS) flow/setup.tcl flow/floorplan.tcl \
+$(BUILD)/2_floorplan.odb.hash: $(NETLIST) $(SDC) $(TOP_INPUTS) flow/setup.tcl flow/floorplan.tcl flow/clock_gates.tcl \
         flow/floorplan_$(LEVEL).tcl FORCE
 	$(call stamp,$(LEVEL) $(LANE_X0_STAMP))
 
@@ -103,7 +103,7 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.odb.hash
 # Shift mode repairs its own hold in a second session on the same database.
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 
-$(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) $(SHIFT_SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl \
+$(BUILD)/7_cts.odb.hash: $(BUILD)/6_place.odb $(SDC) $(SHIFT_SDC) flow/setup.tcl flow/report_stage.tcl flow/cts.tcl flow/clock_gates.tcl \
         flow/shift_hold.tcl $(TOP_INPUTS) $(LANE_REPORT) $(LANE_CLOCK_SCRIPTS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 

@@ -50,6 +50,43 @@ yosys opt_clean -purge
 yosys splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 
+# Selections as lists of names
+proc selection_names {selection} {
+    set listing $::out/reports/selection.txt
+    yosys select -write $listing {*}$selection
+    set file [open $listing]
+    set names [split [read -nonewline $file] \n]
+    close $file
+    file delete $listing
+    return $names
+}
+
+# Keep port and crossing registers on the free-running clock
+# Their enables go back into the data path. The clock-gating pass takes only
+# whole modules, so it cannot be given a selection.
+set enable_flops {t:$_DFFE_*}
+yosys select -set port_flops {o:*} {%ci1:+[Q]} {*}$enable_flops %i
+yosys select -set crossing_flops {*}$enable_flops n:*_gray* n:*overflow_toggle* n:*stage1* n:*stage2* %u %u %u %i
+yosys dffunmap -ce-only @port_flops @crossing_flops
+yosys select -clear
+
+# Gate the clock of each register group that shares an enable
+# A group smaller than min_group keeps its hold multiplexers. Each new gate's
+# test enable follows scan_en, so that every chain shifts in shift mode.
+set min_group 2
+set free_gates [selection_names t:sg13g2_slgcp_1]
+yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $min_group
+set new_gates 0
+yosys cd $level
+foreach gate [selection_names t:sg13g2_slgcp_1] {
+    if {$gate ni $free_gates} {
+        yosys connect -port [lindex [split $gate /] end] SCE scan_en
+        incr new_gates
+    }
+}
+yosys cd
+puts "synth: $new_gates clock gates inserted for groups of $min_group registers or more"
+
 # Map flops
 # Every IHP flop has a reset pin, so a flop without reset gets its RESET_B tied high.
 set dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
@@ -81,15 +118,6 @@ yosys opt_clean -purge
 # reg_rdata[18]:10 not found"): 152 to 167 output nets of a lane and 74 of
 # the top went without parasitics, which stopped the power and IR checks.
 # These flops get the suffix _reg.
-proc selection_names {selection} {
-    set listing $::out/reports/selection.txt
-    yosys select -write $listing {*}$selection
-    set file [open $listing]
-    set names [split [read -nonewline $file] \n]
-    close $file
-    file delete $listing
-    return $names
-}
 set port_names [selection_names o:*]
 set renamed 0
 yosys cd $level
