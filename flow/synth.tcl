@@ -61,13 +61,18 @@ proc selection_names {selection} {
     return $names
 }
 
-# Keep port and crossing registers on the free-running clock
+# Keep port, lane-port and crossing registers on the free-running clock
 # Their enables go back into the data path. The clock-gating pass takes only
-# whole modules, so it cannot be given a selection.
-set enable_flops {t:$_DFFE_*}
+# whole modules, so it cannot be given a selection. At the top, the
+# registers that load a lane's output pin stay free too: some of those pins
+# are constant in the lane's timing view (res_band, the top bits of res_pp),
+# and a register loading one without its hold multiplexer was an endpoint
+# that no path reached (56 of them in the top's early sign-off).
+set enable_flops {t:$_DFFE_* t:$_SDFFE_* t:$_SDFFCE_* %u %u}
 yosys select -set port_flops {o:*} {%ci1:+[Q]} {*}$enable_flops %i
+yosys select -set lane_port_flops {t:jte_lane} {%co1} {w:*} %i {%co1:+[D]} {*}$enable_flops %i
 yosys select -set crossing_flops {*}$enable_flops n:*_gray* n:*overflow_toggle* n:*stage1* n:*stage2* %u %u %u %i
-yosys dffunmap -ce-only @port_flops @crossing_flops
+yosys dffunmap -ce-only @port_flops @lane_port_flops @crossing_flops
 yosys select -clear
 
 # Gate the clock of each register group that shares an enable
