@@ -71,7 +71,16 @@ proc selection_names {selection} {
 set enable_flops {t:$_DFFE_* t:$_SDFFE_* t:$_SDFFCE_* %u %u}
 yosys select -set port_flops {o:*} {%ci1:+[Q]} {*}$enable_flops %i
 yosys select -set lane_port_flops {t:jte_lane} {%co1} {w:*} %i {%co1:+[D]} {*}$enable_flops %i
-yosys select -set crossing_flops {*}$enable_flops n:*_gray* n:*overflow_toggle* n:*stage1* n:*stage2* %u %u %u %i
+# The capture registers of the top's ring crossings, as the crossing
+# constraints list them, stay free as well: an enable that holds a reply bit
+# from the other clock would make a gate's enable the crossing's end.
+set crossing_names {*_gray* *overflow_toggle* *stage1* *stage2* u_ring.* u_bus.take_address* capture_address*
+                    capture_buffer* mask_write* mask_sram_wdata* regs_dropped*}
+set crossing_patterns {}
+foreach name $crossing_names {
+    lappend crossing_patterns n:$name
+}
+yosys select -set crossing_flops {*}$enable_flops {*}$crossing_patterns {*}[lrepeat [expr {[llength $crossing_names] - 1}] %u] %i
 yosys dffunmap -ce-only @port_flops @lane_port_flops @crossing_flops
 yosys select -clear
 
