@@ -494,6 +494,26 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.2%
      - Make signoff, lane run 24, top run 14
+   * - jte_lane
+     - Scratch run 25 (clock gating, commit ef7fbe8 without leaf sizing)
+     - ECO, stopped
+     - +0.051 (detailed route)
+     - 0
+     - -0.093 (fast, extracted)
+     - 0
+     - 0 markers (detailed route)
+     -
+     - Power recovery
+   * - jte_lane
+     - Scratch run 26 (clock gating, commit ef7fbe8)
+     - final
+     - +0.102
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0 markers
+     - 57.2%
+     - Power recovery
    * - jte_top
      - First synthesis
      - synthesis
@@ -854,6 +874,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 52.1%
      - Make signoff, lane run 24, top run 14
+   * - jte_top
+     - Scratch run 15 (clock gating, lane run 26 views)
+     - clock tree
+     - +0.001
+     - 0
+     -
+     -
+     -
+     - 51.2% placed
+     - Power recovery
    * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted

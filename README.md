@@ -12,12 +12,16 @@ per stage, driven by make.
 
 ![Routed top level with the four lane partitions](runs/jte_top_final.png)
 
-Release 1.1. The figures come from lane run 24 and top run 14, which one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` built, signed off and checked from an empty build folder at
-commit 0577b53 (runs/make_signoff_runs_24_14.rst). Both levels pass sign-off (`SIGNOFF PASS`):
-the lane partition `jte_lane`, and the top `jte_top`, which reads the lane as a signed-off
-block and lies inside its die-area goal. Every own check of `make -k checks` passes, the top's
-utilization included. See "Closed and open" below.
+Release 1.1 is the last signed-off release. The figures come from lane run 24 and top run 14,
+which one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built, signed off and checked from an
+empty build folder at commit 0577b53 (runs/make_signoff_runs_24_14.rst). Both levels pass
+sign-off (`SIGNOFF PASS`): the lane partition `jte_lane`, and the top `jte_top`, which reads the
+lane as a signed-off block and lies inside its die-area goal. Every own check of `make -k checks`
+passes, the top's utilization included. See "Closed and open" below.
+
+The flow on this branch is the power-recovery work toward release 1.2 (clock gating and leaner
+clock trees, runs/power_recovery.rst). It has been run as scratch runs only, and no `make
+signoff` of it has been run yet: release 1.1 stays buildable from commit 0577b53.
 
 ## Targets and measured results
 
@@ -37,7 +41,8 @@ with 5% OCV.
 | utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,143,957 um2 against 1,168,843 um2; top 52.1%, die 6,047,722 um2 against 6,066,497 um2 | make check-utilization |
 | die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,047,722 um2 | sign-off goals |
 | static IR drop | 1.5% per level | lane 0.109%; top 0.074% | sign-off of both |
-| power, typical | - | lane 33.18 mW; top 165.42 mW (four lanes included) | sign-off of both |
+| power, typical, release 1.1 | - | lane 33.18 mW; top 165.42 mW (four lanes included) | sign-off of both |
+| power, typical, release 1.2 goal | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.27 mW (scratch lane run 26); top not yet measured | `signoff run --only power` (runs/power_recovery.rst) |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
 | cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
 | SRAMs | 15 | 15 | |
@@ -62,6 +67,10 @@ Open, with its figure in signoff/pending: none.
 
 Also open, outside signoff/pending:
 
+- Release 1.2 (power recovery) is not built yet. Its flow meets the lane's power goal in a scratch
+  run (lane run 26: 20.27 mW against 24.9 mW, sign-off's power check on the routed lane with 17
+  net names changed as the flow now writes them). The top has been run with it to the clock tree
+  stage only. No clean `make signoff`, release run or own check has been run on it.
 - Sign-off does not read the sby proofs, so the survivors it draws stay survivors in its figures
   (lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13 minutes to build,
   one minute to run) is outside sign-off's bench runs.
