@@ -113,6 +113,13 @@ foreach iterm $lane_clock_pins {
 }
 estimate_parasitics -placement
 
+# Buffer the long wires to the lanes at once, since the gates are balanced
+# on the arrivals below
+if {$design eq "jte_top"} {
+    repair_clock_nets -max_wire_length 400
+    estimate_parasitics -placement
+}
+
 # Tap the SRAM clocks early
 # The tree builder delays the SRAM clock pins to the registers' insertion
 # with a chain of delay buffers. An SRAM's read path binds (5.0 to 5.6 ns

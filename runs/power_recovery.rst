@@ -304,7 +304,10 @@ Two faults stopped it there:
 - The core_clk spread of 1.02 ns is over the partition's 0.7 ns. Registers
   sit 18 to 24 cells deep, where the lane's sit 9 to 11: the gates moved up
   their branches at many levels (273 of 281), and the wire repeaters after
-  the tree went onto some branches only. Not yet analysed further.
+  the tree went onto some branches only. The ungated registers alone spread
+  over 0.58 ns (2.625 to 3.205 ns, against 0.29 ns for all registers of
+  top run 14 at the same stage) and the gated ones over 1.02 ns (2.442 to
+  3.463 ns), so the free tree itself and the gates' moves both add to it.
 - The ring node's registers that load a reply bit from the core clock had
   their enables folded into gates, so the crossing ended at a gate's enable,
   which the crossing bound does not name: -3.053 ns. Synthesis now keeps the
