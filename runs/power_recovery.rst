@@ -299,6 +299,17 @@ of lane run 26) reached the clock tree stage:
      - +6.335 ns (final)
      - -3.053 ns
 
+The project's estimate on top run 15's tree-stage database, with the workload
+simulated on the top's netlist and the netlist of lane run 26 in each lane
+(every pin annotated), gives the top's own cells 16.46 mW (clock network
+9.71, registers 6.04, combinational 0.71) against 33.02 mW for top run 14 at
+the same stage, and 98.01 mW for the block with the four lanes at 20.32 to
+20.44 mW each. The registers that synthesis has since put back on the free
+clock (below) drew about 3 mW in release 1.1 (``u_mask_check.queue_ms``
+1.37, ``queue_pp`` 1.10, ``u_capture.hold_sample`` 0.58) and the ring node's
+registers less, so the block should still lie well under the 124.0 mW goal.
+This is an estimate at the tree stage; sign-off has not measured the top.
+
 Two faults stopped it there:
 
 - The core_clk spread of 1.02 ns is over the partition's 0.7 ns. Registers

@@ -42,7 +42,7 @@ with 5% OCV.
 | die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,047,722 um2 | sign-off goals |
 | static IR drop | 1.5% per level | lane 0.109%; top 0.074% | sign-off of both |
 | power, typical, release 1.1 | - | lane 33.18 mW; top 165.42 mW (four lanes included) | sign-off of both |
-| power, typical, release 1.2 goal | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.27 mW (scratch lane run 26); top not yet measured | `signoff run --only power` (runs/power_recovery.rst) |
+| power, typical, release 1.2 goal | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.27 mW (scratch lane run 26); top not yet signed off, 98.0 mW by the project's estimate at the tree stage of scratch top run 15 | `signoff run --only power` (runs/power_recovery.rst) |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
 | cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
 | SRAMs | 15 | 15 | |
@@ -70,7 +70,10 @@ Also open, outside signoff/pending:
 - Release 1.2 (power recovery) is not built yet. Its flow meets the lane's power goal in a scratch
   run (lane run 26: 20.27 mW against 24.9 mW, sign-off's power check on the routed lane with 17
   net names changed as the flow now writes them). The top has been run with it to the clock tree
-  stage only. No clean `make signoff`, release run or own check has been run on it.
+  stage only (scratch top run 15), where its core_clk spread was 1.02 ns against the 0.7 ns limit
+  and a ring crossing ended at a gate's enable; synthesis has since kept the crossing's capture
+  registers on the free clock, and the spread is not fixed yet. No clean `make signoff`, release
+  run or own check has been run on it.
 - Sign-off does not read the sby proofs, so the survivors it draws stay survivors in its figures
   (lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13 minutes to build,
   one minute to run) is outside sign-off's bench runs.
