@@ -151,6 +151,8 @@ of the top beside it for part of the time. Results repeat exactly at `THREADS=8`
 | `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
 | `make gray-report LANE_RUN=24 TOP_RUN=14 FLOW_COMMIT=0577b53` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
+| `make power-estimate LEVEL=jte_lane STAGE=7_cts` | the project's own power estimate (not sign-off's): the workload run on the stage's netlist in Verilator with SAIF output, read by OpenSTA at the typical corner, with the clock gates' enable duty and power by register group; `LEVEL=jte_top` adds each lane and the block (about 15 minutes for the lane and 30 for the top on 4 threads, most of it the bench's build) |
+| `make clock-tree-report LEVEL=jte_lane STAGE=final` | each clock tree from its port: register insertion by part (tree buffers, wire, delay, gates), cells by kind, size and level |
 | `make port-clock-means` | prints the mean clock arrival at the top's registers, the reference of the port budgets, for each corner and mode from the routed top (the insertion table of doc/integration.rst) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; the lane's sign-off runs beside the top's layout and the checks beside the top's sign-off; about 150 to 190 minutes at `THREADS=8`) |
 | `make equivalence`, `make capture-wrap` | the sby proofs of mutant survivors and the long capture-period run (outside CI; the capture run builds for about 13 minutes) |
