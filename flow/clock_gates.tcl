@@ -63,9 +63,10 @@ proc gated_sinks {net} {
     return $sinks
 }
 
-# Halve a group across its longer side until each part fits the limit
-proc split_groups {sinks limit} {
-    if {[llength $sinks] <= $limit} {
+# Halve a group across its longer side until each part fits the limit of
+# registers and of span (um, across either side)
+proc split_groups {sinks limit span} {
+    if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
     set xs {}
@@ -76,19 +77,31 @@ proc split_groups {sinks limit} {
     }
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {[ord::dbu_to_microns [expr {max($span_x, $span_y)}]] > $span}]
+    if {[llength $sinks] <= $limit && !$wide} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
-    set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
-    set first [expr {($groups / 2) * $limit}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-        [split_groups [lrange $sorted $first end] $limit]]
+    if {[llength $sinks] > $limit} {
+        set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+        set first [expr {($groups / 2) * $limit}]
+    } else {
+        set first [expr {[llength $sinks] / 2}]
+    }
+    return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+        [split_groups [lrange $sorted $first end] $limit $span]]
 }
 
-# Give each compact group of at most limit registers its own gate and leaf buffer
+# Give each compact group of at most limit registers, within span um, its
+# own gate and leaf buffer
+# A gate's registers can lie far apart: in top run 16 a register-bus gate
+# drove registers 800 um from it through four wire repeaters, 0.4 to 1.4 ns
+# after the other units of its clock.
 # The gate then drives one buffer beside it, and the buffer its registers,
 # so that a gated register sits as deep in the tree as an ungated one behind
 # its leaf buffer. The tree builder is given only the free clock nets, so it
 # builds nothing below a gate.
-proc split_clock_gates {limit leaf_cell} {
+proc split_clock_gates {limit span leaf_cell} {
     set block [ord::get_db_block]
     set added 0
     set buffered 0
@@ -102,7 +115,7 @@ proc split_clock_gates {limit leaf_cell} {
             continue
         }
         set number 0
-        foreach group [split_groups $sinks $limit] {
+        foreach group [split_groups $sinks $limit $span] {
             set x 0
             set y 0
             foreach sink $group {
@@ -137,7 +150,7 @@ proc split_clock_gates {limit leaf_cell} {
             incr number
         }
     }
-    puts "clock gates: $added gates added for groups of at most $limit registers, $buffered leaf buffers"
+    puts "clock gates: $added gates added for groups of at most $limit registers within $span um, $buffered leaf buffers"
 }
 
 # Clock root nets, one for each clock port
@@ -318,4 +331,199 @@ proc size_leaf_buffers {target} {
     dict for {change count} $resized {
         puts "clock gates: leaf buffers $change: $count"
     }
+}
+
+# The cell through which a register takes its clock: its clock gate when it
+# is gated, otherwise the cell that drives its clock pin. Once registers on
+# branch nets have their own buffers, such a driver drives registers only,
+# so that no unit lies behind another.
+proc clock_unit_of {register} {
+    set net [[$register findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set unit [$driver getInst]
+    set cell $unit
+    for {set depth 0} {$depth < 12} {incr depth} {
+        if {[string match sg13g2_*lgcp* [[$cell getMaster] getName]]} {
+            return $cell
+        }
+        if {[regexp {^(clkbuf_|delaybuf_|clock_pad_)} [$cell getName]] && $cell ne $unit} {
+            break
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            break
+        }
+        set cell [[[$input getNet] getFirstOutput] getInst]
+    }
+    if {[$unit findITerm A] eq "NULL"} {
+        return NULL
+    }
+    return $unit
+}
+
+# Delay every clock unit that reaches its registers well before the latest
+# one, by buffers in front of its clock input
+# Each unit's registers are measured on the placed wires at the given
+# corner, and the latest unit of each clock before any padding sets its
+# target. A unit keeps its registers as its name, since its input cell
+# changes as buffers go in. The first pass takes a buffer as 0.12 ns, more
+# than one adds in front of a leaf buffer, so that few units pass the
+# target; later passes take each unit's own delay per buffer from the pass
+# before, and take buffers out of a unit that went past the target.
+proc pad_clock_units {corner tolerance passes {target_mode latest}} {
+    set block [ord::get_db_block]
+    set count 0
+    set targets {}
+    set registers {}
+    set history {}
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set units {}
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+                continue
+            }
+            set unit [clock_unit_of $inst]
+            if {$unit eq "NULL"} {
+                continue
+            }
+            set pin "[$inst getName]/CLK"
+            set clocks [dict keys [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]]
+            if {[llength $clocks] != 1} {
+                continue
+            }
+            dict lappend units [list [lindex $clocks 0] [$unit getName]] $pin
+        }
+        set times {}
+        dict for {key pins} $units {
+            lassign $key clock unit_name
+            set name [list $clock [lindex [lsort $pins] 0]]
+            dict set times $name [mean_pin_arrival $pins $clock $corner]
+            dict set cells $name $unit_name
+        }
+        if {$pass == 0 && $target_mode eq "latest"} {
+            dict for {name time} $times {
+                set clock [lindex $name 0]
+                if {![dict exists $targets $clock] || $time > [dict get $targets $clock]} {
+                    dict set targets $clock $time
+                }
+            }
+        } elseif {$pass == 0} {
+            # The mean over the registers
+            set sums {}
+            dict for {key pins} $units {
+                set clock [lindex $key 0]
+                set name [list $clock [lindex [lsort $pins] 0]]
+                dict incr registers $clock [llength $pins]
+                if {![dict exists $sums $clock]} {
+                    dict set sums $clock 0.0
+                }
+                dict set sums $clock [expr {[dict get $sums $clock] + [llength $pins] * [dict get $times $name]}]
+            }
+            dict for {clock sum} $sums {
+                dict set targets $clock [expr {$sum / [dict get $registers $clock]}]
+            }
+        }
+        set shorts {}
+        set added 0
+        set removed 0
+        set new_history {}
+        set to_pad {}
+        dict for {name time} $times {
+            set clock [lindex $name 0]
+            set short [expr {[dict get $targets $clock] - $time}]
+            dict lappend shorts $clock $short
+            set step 0.12
+            if {[dict exists $history $name]} {
+                lassign [dict get $history $name] old_time old_buffers
+                if {$old_buffers != 0 && ($time - $old_time) / $old_buffers > 0.02} {
+                    set step [expr {($time - $old_time) / $old_buffers}]
+                }
+            }
+            set buffers 0
+            if {$short > $tolerance} {
+                set buffers [expr {max(1, int(floor($short / $step)))}]
+                lappend to_pad [list [dict get $cells $name] $buffers]
+            } elseif {$short < -$tolerance} {
+                # Take out the buffer in front of the unit
+                set unit [$block findInst [dict get $cells $name]]
+                set input [$unit findITerm [expr {[$unit findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+                set pad [[$input getNet] getFirstOutput]
+                if {$pad ne "NULL" && [string match clock_pad_* [[$pad getInst] getName]]} {
+                    set pad [$pad getInst]
+                    set input_net [[$pad findITerm A] getNet]
+                    set output_net [[$pad findITerm X] getNet]
+                    foreach iterm [$output_net getITerms] {
+                        if {[$iterm getInst] ne $pad} {
+                            $iterm disconnect
+                            $iterm connect $input_net
+                        }
+                    }
+                    odb::dbInst_destroy $pad
+                    odb::dbNet_destroy $output_net
+                    set buffers -1
+                    incr removed
+                }
+            }
+            dict set new_history $name [list $time $buffers]
+        }
+        set history $new_history
+        # Buffers go in once the removals are done and the wires estimated again
+        if {$removed > 0} {
+            estimate_parasitics -placement
+        }
+        foreach item $to_pad {
+            lassign $item unit_name buffers
+            set unit [$block findInst $unit_name]
+            set input [$unit findITerm [expr {[$unit findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+            lassign [$input getAvgXY] found x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            for {set i 0} {$i < $buffers} {incr i} {
+                insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list "$unit_name/[[$input getMTerm] getName]"] \
+                    -location $location -buffer_name clock_pad_$count -net_name clock_pad_$count
+                incr count
+            }
+            incr added $buffers
+        }
+        dict for {clock values} $shorts {
+            set early 0
+            set late 0
+            foreach short $values {
+                if {$short > $tolerance} {
+                    incr early
+                } elseif {$short < -$tolerance} {
+                    incr late
+                }
+            }
+            set sorted [lsort -real $values]
+            puts [format "clock pads: pass %d %s target %.3f ns, %d units, %d early and %d late by more than %.3f ns, from %.3f late to %.3f ns early" \
+                $pass $clock [dict get $targets $clock] [llength $values] $early $late $tolerance \
+                [expr {-[lindex $sorted 0]}] [lindex $sorted end]]
+        }
+        puts "clock pads: pass $pass added $added buffers, took out $removed"
+        if {$added == 0 && $removed == 0} {
+            break
+        }
+    }
+    set total 0
+    foreach inst [$block getInsts] {
+        if {[string match clock_pad_* [$inst getName]]} {
+            incr total
+        }
+    }
+    puts "clock pads: $total buffers"
+}
+
+# Clock arrival at a pin on whichever clock reaches it, or nothing
+proc pin_arrival_any {pin_name corner} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    if {[dict size $arrivals] != 1} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get [lindex [dict values $arrivals] 0] $corner]]
 }

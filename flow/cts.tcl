@@ -76,7 +76,7 @@ if {$design eq "jte_lane"} {
 
 # Split the gates into leaf groups
 source flow/clock_gates.tcl
-split_clock_gates 8 sg13g2_buf_8
+split_clock_gates 8 150 sg13g2_buf_8
 detailed_placement
 
 # Build the free trees
@@ -178,6 +178,7 @@ proc remove_unloaded_clock_buffers {block} {
     }
 }
 remove_unloaded_clock_buffers $block
+estimate_parasitics -placement
 
 # A buffer beside each SRAM clock pin
 # An early tap sits on a long upper branch of the tree, whose slew is over
@@ -202,10 +203,92 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/lane_clock_tap.tcl
 
+# A buffer beside each register that the tree builder hung on a branch net
+# Such a flop sits at the end of a long branch wire beside the leaf buffers,
+# and its clock pin's slew broke sign-off's 150 ps limit at the typical
+# corner (292 ps at u_stim.u_nco.wander_index[0] in lane run 12, on a branch
+# driving five leaf buffers).
+# With gates set, a net that also drives a clock gate counts as a branch.
+set ::branch_clock_count 0
+proc buffer_branch_registers {{gates 0}} {
+    set block [ord::get_db_block]
+    set count $::branch_clock_count
+    set first $count
+    set branch_nets {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set on_branch 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set load_master [[$load getMaster] getName]
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![string match clkload* [$load getName]]
+                    && ([string match sg13g2_buf_* $load_master] || ($gates && [string match sg13g2_*lgcp* $load_master]))} {
+                set on_branch 1
+                break
+            }
+        }
+        if {$on_branch && $gates} {
+            lassign [$clock_pin getAvgXY] found x y
+            dict lappend branch_nets [$net getName] [list "[$inst getName]/CLK" $x $y]
+        } elseif {$on_branch} {
+            lassign [$clock_pin getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/CLK"] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name branch_clock_$count -net_name branch_clock_$count
+            incr count
+        }
+    }
+    # With gates, the registers of one branch net share one buffer, placed
+    # among them.
+    if {$gates} {
+        dict for {net_name entries} $branch_nets {
+            set x 0.0
+            set y 0.0
+            set pins {}
+            foreach entry $entries {
+                lassign $entry pin px py
+                lappend pins $pin
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+            }
+            set n [llength $pins]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+                -location [list [ord::dbu_to_microns [expr {int($x / $n)}]] [ord::dbu_to_microns [expr {int($y / $n)}]]] \
+                -buffer_name branch_clock_$count -net_name branch_clock_$count
+            incr count
+        }
+    }
+    set ::branch_clock_count $count
+    puts "cts: [expr {$count - $first}] registers on branch nets buffered"
+}
+
 # Size the leaf buffers for their registers, then balance the gated
 # registers against the ungated ones
+# In the lane each gate moves up its branch to the net that brings its
+# registers nearest the ungated ones. The top's one tree spans the die and
+# its upper nets are long: in top run 15 that moved 273 of 281 gates onto
+# them, whose load then slowed every sink below, and core_clk spread 1.02 ns
+# at the tree stage, with the ungated registers alone over 0.58 ns, the
+# latest behind repeaters on long leaf wires. The top's gates therefore stay
+# where the tree builder put them, and every clock unit (a gate, or the leaf
+# buffer of ungated registers) that reaches its registers early is delayed
+# to the latest unit by small buffers in front of it. Registers on branch
+# nets get their own buffer first, so that each is in a unit.
 size_leaf_buffers 0.12
-balance_clock_gates [lindex $corners 0]
+if {$design eq "jte_top"} {
+    estimate_parasitics -placement
+    buffer_branch_registers 1
+    pad_clock_units [lindex $corners 0] 0.05 4
+} else {
+    balance_clock_gates [lindex $corners 0]
+}
 remove_unloaded_clock_buffers $block
 estimate_parasitics -placement
 
@@ -247,44 +330,24 @@ if {$design eq "jte_top"} {
 }
 repair_clock_nets
 
-# A buffer beside each register that the tree builder hung on a branch net
-# Such a flop sits at the end of a long branch wire beside the leaf buffers,
-# and its clock pin's slew broke sign-off's 150 ps limit at the typical
-# corner (292 ps at u_stim.u_nco.wander_index[0] in lane run 12, on a branch
-# driving five leaf buffers).
-set count 0
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set on_branch 0
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![string match clkload* [$load getName]]
-                && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-            set on_branch 1
-            break
-        }
-    }
-    if {$on_branch} {
-        lassign [$clock_pin getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/CLK"] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name branch_clock_$count -net_name branch_clock_$count
-        incr count
-    }
-}
-puts "cts: $count registers on branch nets buffered"
+buffer_branch_registers
 estimate_parasitics -placement
 
 # Legalize the clock buffers
 detailed_placement
 estimate_parasitics -placement
+
+# Centre the top's clock units again on their mean
+# The lane taps, the repeaters and the legalizer move units after padding:
+# in top run 16 its registers spread 0.50 ns after them (2.745 to 3.242 ns)
+# against units within 0.1 ns before. Units late against the mean lose
+# buffers and early ones gain them; a trial of this step on the
+# padded tree of top run 16 gave 0.13 ns (2.845 to 2.977 ns).
+if {$design eq "jte_top"} {
+    pad_clock_units [lindex $corners 0] 0.06 4 mean
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_arrivals $build_dir/reports/7_cts_tree.rpt
 
 # Read the constraints again: port delays now count from the mean clock
