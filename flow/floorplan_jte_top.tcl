@@ -48,8 +48,13 @@ set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 # die stays inside the block's outline. Up to release 1.1 the strip took
 # the rows that the die-area goal left, less one (86); release 1.2's clock
 # gating took a quarter of the top's cells, and with them the rows that
-# such a strip would have left empty.
-set routing_rows 4
+# such a strip would have left empty. Four routing rows (79 in all) left 315
+# global-route overflow in top run 16, in the strip's two densest areas (the
+# mask checker, the bonded PRBS checker and the capture logic); release 1.1
+# routed at 86 rows and not at 85, with more cells. The strip takes eight,
+# which keeps the die under the utilization check's outline (by about 4 um of
+# height on top run 16's cells), and the grid's narrower via stacks.
+set routing_rows 8
 set die_area_goal 6068300.0
 set goal_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]
 set strip_56 [expr {int(ceil($strip_area / $core_width / $row_height))}]
