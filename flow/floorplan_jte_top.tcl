@@ -53,7 +53,9 @@ set lane_rows [expr {int(ceil($lane_height / $row_height))}]
 # mask checker, the bonded PRBS checker and the capture logic); release 1.1
 # routed at 86 rows and not at 85, with more cells. The strip takes eight,
 # which keeps the die under the utilization check's outline (by about 4 um of
-# height on top run 16's cells), and the grid's narrower via stacks.
+# height on top run 16's cells). Via stacks of at most two cuts under the
+# straps gave Metal2 and Metal4 9% more tracks on the same placement but
+# Metal3 and Metal5 none, and left 336 overflow, so the grid stays as it was.
 set routing_rows 8
 set die_area_goal 6068300.0
 set goal_rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height)) - $south_rows - $lane_rows}]

@@ -33,17 +33,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -extend_to_boundary
-# At the top each rail's via stack to a TopMetal1 strap is at most two cuts
-# wide. Stacks the strap's full width took three of the 27 tracks of Metal3
-# and Metal5 in every gcell under a strap: all 255 congested gcells of top
-# run 16's global route had 24 tracks. Static IR drop was 0.074% of the
-# supply in release 1.1 against a limit of 1.5%, so the grid has current to
-# spare.
-if {$design eq "jte_top"} {
-    add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
-} else {
-    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps across the lane's cell rows
 # A Metal5 strap that lies on a rail of its own net takes that rail's via
