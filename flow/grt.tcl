@@ -101,7 +101,14 @@ if {$design eq "jte_top"} {
 # that cross the lane's row of tables, through the channels beside them. The
 # top's strip has few pins for each gcell and keeps 0.3 of Metal3: at the
 # goal's strip, 0.5 left 256 overflow after 30 iterations and 0.3 left 13,
-# at the same placed slack (attempt A3 of the strip's redesign).
+# at the same placed slack (attempt A3 of the strip's redesign). The top
+# keeps none of Metal5: in release 1.2's strip every congested gcell lay in
+# a TopMetal1 strap column, where the grid's via stacks leave Metal5 24
+# tracks, and the global route of top run 16's placement at 83 rows still
+# overflowed 311 times (252 on Metal5) with 0.1 kept, and not at all with
+# none kept (26 congestion iterations, then +0.087 ns setup after three
+# repair rounds). Metal5 has no cell pins, so the detailed router can take
+# the tracks that the global route counts.
 set layers {}
 set tech [ord::get_db_tech]
 for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLayer]} {incr level} {
@@ -113,6 +120,8 @@ foreach layer $layers {
         set adjustment 0.3
     } elseif {$layer eq "Metal3"} {
         set adjustment [expr {$design eq "jte_top" ? 0.3 : 0.5}]
+    } elseif {$layer eq "Metal5" && $design eq "jte_top"} {
+        set adjustment 0.0
     }
     set_global_routing_layer_adjustment $layer $adjustment
 }
