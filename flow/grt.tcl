@@ -246,6 +246,36 @@ check_antennas -report_file $build_dir/reports/8_grt_antenna.rpt
 global_connect
 check_placement -verbose
 
+# One more repair round at the top when the antenna repair left a miss
+# In top run 16 the route of one scan connection (mask_failures[257] to
+# u_mask_check.queue_pp[1][42], 555 um apart) came back from the antenna
+# repair 4,183 um long, at 0.91 pF against the driver's 0.30 pF limit, and
+# setup went from +0.087 to -0.636 ns. This round, tried on that database,
+# gave +0.110 ns setup, +0.028 ns hold and no antenna violation.
+if {$design eq "jte_top"} {
+    estimate_parasitics -global_routing
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    if {$setup < 0 || $hold < 0} {
+        puts [format "grt: after the antenna repair worst setup %.3f ns, worst hold %.3f ns; repairing again" \
+            [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+        global_route -start_incremental
+        repair_design -slew_margin 20 -cap_margin 20
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100
+        repair_timing -hold -hold_margin 0.06
+        detailed_placement
+        global_connect
+        file delete $build_dir/reports/8_grt_congestion_final.rpt
+        if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt_congestion_final.rpt} message]} {
+            puts "grt: incremental route stopped ($message), routing everything again"
+            global_route -congestion_iterations 100 -allow_congestion -verbose \
+                -congestion_report_file $build_dir/reports/8_grt_congestion_final.rpt
+        }
+        check_antennas -report_file $build_dir/reports/8_grt_antenna.rpt
+        check_placement -verbose
+    }
+}
+
 estimate_parasitics -global_routing
 report_stage $report
 
