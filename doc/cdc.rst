@@ -269,6 +269,33 @@ The bits of each Gray bus must reach their first synchronizer flops within
 synchronizer stage of each bus sit together at the elastic SRAM's control
 pins, which keeps both the delay and the spread short.
 
+Gated clocks
+============
+
+Release 1.2 gates the clock of register groups that share an enable. Each
+gate (``sg13g2_slgcp_1``) takes its clock from the free tree of one clock
+and drives registers of that clock only, so no gate makes a new domain and
+no crossing passes through a gate. A gate's enable is a signal of its own
+domain, timed by the gate's own setup and hold checks against its clock.
+The gate's test enable is ``scan_en``, so that every register shifts in
+shift mode.
+
+Synthesis leaves on the free clock, with their hold multiplexers:
+
+- the registers that drive an output port, and in the top those that load
+  a lane output pin;
+- every crossing register: the Gray pointer and counter launch flops, the
+  overflow toggle, the synchronizer stages, and in the top every register
+  of the ring node, the register bus's address capture, and the capture
+  address, capture buffer, mask write and drop-count registers that load
+  data from the ring side.
+
+A crossing therefore starts and ends at a register on a free clock, and the
+crossing bounds above name the same registers as in release 1.1. The one
+gate that took a ring reply bit as its enable in the first top layout with
+gates (top run 15) ended a crossing at that enable; synthesis has kept the
+capture registers free since.
+
 Checks
 ======
 

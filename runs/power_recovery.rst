@@ -10,9 +10,11 @@ and 97% of the top's own. Every register was clocked on every cycle, and the
 release-1.2 goals are 24.9 mW for ``jte_lane`` and 124.0 mW for ``jte_top``,
 each at least a quarter under release 1.1, measured the same way.
 
-This record covers the flow at commit ef7fbe8 and the scratch runs made from
-it. No clean ``make signoff`` of release 1.2 has been run yet, so the figures
-below are scratch figures, each named with its run.
+This record covers the flow from commit ef7fbe8 to commit 4dc0234, the
+scratch runs made on the way (each named with its run), and the ``make
+signoff`` from an empty build folder at 4dc0234 (lane run 28, top run 17),
+which met both power goals in sign-off and failed one own check, the
+block's core_clk skew (below).
 
 Where the power went
 ====================
@@ -256,6 +258,22 @@ A register whose enable is high most of the time saves nothing and pays for
 the gate, so groups of one are left to their multiplexers and the smallest
 group is two.
 
+Lane run 27
+===========
+
+Lane run 27 came from one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+in a fresh clone of commit c8d2d5c with an empty build folder (the gate split
+by span, the net names of the folded gates fixed). Its top was stopped at
+global route (315 overflow, below), but the lane was built and signed off in
+full: ``SIGNOFF PASS jte_lane: 29 passed``, power 20.368 mW against the
+24.9 mW goal, setup +0.234 ns and hold +0.048 ns in sign-off, 0 DRC markers,
+19,533 cells after synthesis, 432,462 um2 of standard cells on a die of
+877.20 x 1,236.06 um (57.3%; the 56% outline is 1,263.46 um high). Its
+core_clk registers span 1.763 to 2.247 ns at the slow corner (0.483 ns) and
+0.732 to 0.967 ns at the fast corner. Later commits change only the top's
+branches of the flow, and lane run 28 of the release build has the same GDS
+byte for byte.
+
 Top
 ===
 
@@ -328,12 +346,209 @@ Two faults stopped it there:
   that no path reached (56 in the top's early sign-off). The top then has
   79 gates (12,778 cells); no layout has been run with that netlist.
 
+Top run 16: the top's clock tree and strip
+==========================================
+
+Scratch top run 16 took the netlist with 79 gates (12,778 cells), the views
+of lane run 26 and 8 threads, in its own folder. Each step below was judged
+at the tree stage or at global route on the same placement, and the changes
+were kept in the flow.
+
+Why the spread
+--------------
+
+The project's clock tree report, extended to list every register's path,
+split top run 15's tree-stage spread as follows:
+
+- The latest ungated registers (``u_map0.input_*`` at the die's west end,
+  3.205 ns) sat behind four wire repeaters at the end of a long leaf wire,
+  the earliest (``map3_*``, 2.625 ns) behind none.
+- Gates that moved up their branch were attached to the tree's long upper
+  nets, whose delay then grew for every sink below them (0.20 to 0.26 ns per
+  level on the latest paths, against 0.12 ns elsewhere).
+- A register-bus gate (``reg_write``, ``reg_addr``) drove registers up to
+  800 um from it through four repeaters, and one ring gate drove registers
+  1,000 um away: the ring's latest unit came 1.0 ns after its median.
+
+Changes
+-------
+
+1. The gate split also halves every group that spans more than 150 um
+   (148 gates added at the top instead of 125; in the lane 240).
+2. At the top, gates stay where the tree builder puts them. Each register
+   on a branch net is moved behind a buffer shared by that net's registers
+   (74), so that every register takes its clock through one unit: its gate,
+   or the cell that drives its clock pin. Every unit that reaches its
+   registers more than 0.05 ns before the latest unit of its clock is then
+   delayed by ``sg13g2_buf_1`` cells in front of it, in passes that learn
+   each unit's delay per buffer (four passes, 2,276 buffers). After the lane
+   taps, the repeaters and legalization, the units are centred on their
+   mean again (a unit more than 0.06 ns late loses a buffer, an early one
+   gains one).
+3. The lane keeps its own balancing (gates moved up short branches), which
+   gave 0.231 ns at the tree stage with the 150 um split.
+
+At the tree stage of top run 16, before timing repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, top registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - Top run 15 (gates moved up)
+     - 2.442
+     - 2.877
+     - 3.463
+     - 1.021
+   * - Padded to the latest unit
+     - 2.745
+     - 2.912
+     - 3.242
+     - 0.497
+   * - Then centred on the mean
+     - 2.845
+     - 2.911
+     - 2.977
+     - 0.132
+
+The full clock-tree stage then gave 0.165 ns at the slow corner (2.835 to
+3.000 ns) and 0.068 ns at the fast one; ring_clk spread 0.388 ns (3.235 to
+3.623 ns), with its registers at 3.315 ns, after the core registers (2.900
+ns) rather than just before them as in release 1.1, because its latest unit
+set its padding.
+
+The padding costs power. The project's estimate on the tree-stage database
+(workload simulated on the top's netlist with lane run 26's netlist in each
+lane) gives the top's own cells 25.67 mW (clock network 15.30, registers
+9.67, combinational 0.70) and the block 107.22 mW against the 124.0 mW goal;
+the 2,276 pad buffers take 5.23 mW of it (2.3 uW each). The rest of the rise
+over top run 15's 16.46 mW comes from the registers that synthesis now keeps
+on the free clock (``u_mask_check.queue_ms`` 1.37 mW, ``queue_pp`` 1.09,
+``u_prbs.block`` 0.95, ``u_capture.read_data`` 0.75 and others, each with its
+hold multiplexer). Fewer, slower delay cells in place of chains of
+``sg13g2_buf_1`` were not tried.
+
+The strip
+---------
+
+Global route on top run 16's placement, all with 100 congestion iterations
+allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Overflow
+     - Result
+   * - 79 rows (56% rows plus four), grid of release 1.1
+     - 315 (Metal5 234, Metal3 64)
+     - -10.26 ns setup in the first repair round, from detours. Every
+       congested gcell with cells in it had 24 tracks: the TopMetal1 strap
+       columns. With three congestion iterations the worst path was -0.76
+       ns (``u_mask_check.queue_fill[0]`` to ``work_pp[16]``).
+   * - 79 rows, via stacks under the straps at most two cuts wide
+     - 336 (Metal5 241)
+     - Metal2 and Metal4 gained 9% of their tracks, Metal3 and Metal5 none;
+       the grid was put back.
+   * - 83 rows (56% rows plus eight), two-cut via stacks
+     - 311 (Metal5 252)
+     - 37 overflowing gcells lay inside the lanes' north edge, where nets to
+       lane pins at x 2,419 to 2,520 um found no room above it.
+   * - 83 rows, routability-driven global placement
+     - 5
+     - -10.83 ns in the first repair round.
+   * - 83 rows, placement density 0.60 instead of 0.65
+     - 0 after 35 iterations
+     - -14.85 ns in the first repair round, from detours.
+   * - 83 rows, Metal5 kept in full (adjustment 0 instead of 0.1)
+     - 0 after 26 iterations
+     - -0.732, -0.048, then +0.087 ns setup after three repair rounds,
+       hold +0.028 ns.
+
+The flow takes the last: 83 rows (die 3,652.80 x 1,576.26 um, 5,757,763
+um2), and the top's global route keeps no Metal5 tracks back. At 83 rows the
+die lies about 4.5 um of height inside the utilization check's outline of
+top run 16's tree-stage cells with lane run 26's outline.
+
+Release build: lane run 28, top run 17
+======================================
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
+folder at commit 4dc0234 built lane run 28 (the same GDS as lane run 27) and
+top run 17 (runs/make_signoff_runs_28_17.rst).
+
+Both levels pass sign-off (``SIGNOFF PASS``), and both power goals are met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off power, typical (mW)
+     - Release 1.1
+     - Release 1.2 build
+     - Goal
+   * - jte_lane
+     - 33.18 (lane run 24)
+     - 20.368 (lane run 28)
+     - 24.9
+   * - jte_top, four lanes included
+     - 165.42 (top run 14)
+     - 105.596 (top run 17)
+     - 124.0
+
+Sign-off setup and hold: lane +0.234 / +0.048 ns, top +0.537 / +0.061 ns.
+The top's die is 3,652.80 x 1,576.26 um (5,757,763 um2, 4.8% under release
+1.1), with an 83-row strip. The own checks pass but one, below.
+
+The block's core_clk skew
+-------------------------
+
+``make check-clocks`` on that build failed one limit: core_clk skew across
+the block 0.939 ns against 0.8 ns (slow corner). Each partition is within
+its own limit (top 0.329 ns, each lane 0.483 ns), but the lanes' registers
+sit 0.51 to 0.54 ns before the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, slow corner (ns)
+     - Top registers
+     - Lane registers (mean of the four)
+     - Difference
+   * - Tree stage, before the units were centred
+     - 2.756
+     - 2.620
+     - -0.136
+   * - Final (extracted)
+     - 3.185
+     - 2.648 to 2.679
+     - -0.506 to -0.537
+
+The flow matches the lanes to the top's registers at the tree stage, on
+estimated wires. From there to the routed block the top's registers moved
+0.27 ns later (2.914 to 3.182 ns by the clock tree report, which walks the
+tree from the port), while the lanes' registers moved 0.03 ns. By the same
+report the top's register insertion grew in its tree buffers (1.936 to
+2.102 ns, mean) and its wires (0.187 to 0.274 ns), and hardly at all in the
+pad buffers and repeaters (0.598 to 0.616 ns) or the gates and leaf buffers.
+A top register lies 19 to 23 cells from the port, and each lane pin hangs
+from an upper net of the same tree, so the lanes take only a small part of
+the routed wires' extra delay.
+
+Not tried yet: an ECO step on the extracted route that delays each lane's
+core_clk pin to the top's register mean, as the tree stage does on estimated
+wires (about 0.5 ns of buffers ahead of each lane pin, which keeps the
+block's insertion under 5.1 ns: the top's latest register is at 3.569 ns
+by the check).
+
 Not yet done
 ============
 
-- The top after the tree stage, its power, and the fix of its clock spread.
-- One clean ``make signoff`` with every own check, ``signoff run --release``
-  and ``make handoff``, and the records that follow from them (gray report,
-  bonded runs, integration notes, crossings, run table, pictures).
+- The fix of the block's core_clk skew above.
+- ``signoff run --release`` and ``make handoff`` from a build that passes
+  every own check, and the records that follow from it (gray report,
+  bonded runs, integration notes, run table pictures).
 - The lane's lane clock still takes a 15-buffer delay chain and 58 tree
   buffers for 127 registers; it was left as it was.

@@ -514,6 +514,26 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers
      - 57.2%
      - Power recovery
+   * - jte_lane
+     - Run 27, make signoff from an empty build folder at c8d2d5c (the top stopped at global route)
+     - sign-off
+     - +0.234 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.3%
+     - Power recovery
+   * - jte_lane
+     - Run 28, make signoff from an empty build folder at 4dc0234 (GDS equal to run 27's)
+     - sign-off
+     - +0.234 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.3%
+     - Make signoff, lane run 28, top run 17
    * - jte_top
      - First synthesis
      - synthesis
@@ -884,6 +904,76 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      -
      - 51.2% placed
      - Power recovery
+   * - jte_top
+     - Scratch run 16, 79 rows (79 gates, lane run 26 views, padded clock units)
+     - global route
+     - -10.260
+     -
+     -
+     - 315
+     -
+     - 55.0% at the tree stage
+     - Power recovery
+   * - jte_top
+     - Scratch run 16, 79 rows, two-cut via stacks
+     - global route
+     - -14.660
+     -
+     -
+     - 336
+     -
+     -
+     - Power recovery
+   * - jte_top
+     - Scratch run 16, 83 rows, two-cut via stacks
+     - global route
+     - -23.027
+     -
+     -
+     - 311
+     -
+     -
+     - Power recovery
+   * - jte_top
+     - Scratch run 16, 83 rows, routability-driven placement
+     - global route
+     - -10.834
+     -
+     -
+     - 5
+     -
+     -
+     - Power recovery
+   * - jte_top
+     - Scratch run 16, 83 rows, placement density 0.60
+     - global route
+     - -14.849
+     -
+     -
+     - 0
+     -
+     -
+     - Power recovery
+   * - jte_top
+     - Scratch run 16, 83 rows, Metal5 kept in full, repair after the antenna repair
+     - final
+     - +0.337
+     - 0
+     - +0.011 (slow)
+     - 0
+     - 0 markers
+     - 53.5%
+     - Power recovery
+   * - jte_top
+     - Run 17, make signoff from an empty build folder at 4dc0234
+     - sign-off
+     - +0.537 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 53.2%
+     - Make signoff, lane run 28, top run 17
    * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted

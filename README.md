@@ -19,9 +19,16 @@ sign-off (`SIGNOFF PASS`): the lane partition `jte_lane`, and the top `jte_top`,
 lane as a signed-off block and lies inside its die-area goal. Every own check of `make -k checks`
 passes, the top's utilization included. See "Closed and open" below.
 
-The flow on this branch is the power-recovery work toward release 1.2 (clock gating and leaner
-clock trees, runs/power_recovery.rst). It has been run as scratch runs only, and no `make
-signoff` of it has been run yet: release 1.1 stays buildable from commit 0577b53.
+The flow at commit 4dc0234 is the candidate for release 1.2 (power recovery: clock gating and
+leaner clock trees, runs/power_recovery.rst). One `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from an empty build folder at that commit built lane run 28 and top run 17
+(runs/make_signoff_runs_28_17.rst): the lane is `SIGNOFF PASS` at 20.368 mW against its 24.9 mW
+goal, and the top is `SIGNOFF PASS` at 105.596 mW for the block against 124.0 mW. Every own check
+of `make -k checks` passes but one: core_clk skew across the block is 0.939 ns against 0.8 ns, so
+the `make signoff` target exited with status 2 and the build is not a release. The release runs,
+`make handoff` and the records that follow from that build (Gray report, bonded runs, integration
+notes, pictures) have not been made yet, so release 1.1 stays the last release and its figures stay
+in the table below. runs/signoff.csv holds the figures that this build recorded.
 
 ## Targets and measured results
 
@@ -42,7 +49,7 @@ with 5% OCV.
 | die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,047,722 um2 | sign-off goals |
 | static IR drop | 1.5% per level | lane 0.109%; top 0.074% | sign-off of both |
 | power, typical, release 1.1 | - | lane 33.18 mW; top 165.42 mW (four lanes included) | sign-off of both |
-| power, typical, release 1.2 goal | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.27 mW (scratch lane run 26); top not yet signed off, 98.0 mW by the project's estimate at the tree stage of scratch top run 15 | `signoff run --only power` (runs/power_recovery.rst) |
+| power, typical, release 1.2 goal | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.368 mW (lane run 28); top 105.596 mW (top run 17, four lanes included); core_clk setup in sign-off lane +0.234 ns, top +0.537 ns; hold lane +0.048 ns, top +0.061 ns | sign-off of lane 28 and top 17 at 4dc0234 (runs/make_signoff_runs_28_17.rst) |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
 | cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
 | SRAMs | 15 | 15 | |
@@ -67,15 +74,28 @@ Open, with its figure in signoff/pending: none.
 
 Also open, outside signoff/pending:
 
-- Release 1.2 (power recovery) is not built yet. Its flow meets the lane's power goal in a scratch
-  run (lane run 26: 20.27 mW against 24.9 mW, sign-off's power check on the routed lane with 17
-  net names changed as the flow now writes them). The top has been run with it to the clock tree
-  stage only (scratch top run 15), where its core_clk spread was 1.02 ns against the 0.7 ns limit
-  and a ring crossing ended at a gate's enable; synthesis has since kept the crossing's capture
-  registers on the free clock, and the spread is not fixed yet. No clean `make signoff`, release
-  run or own check has been run on it.
+- Release 1.2's build fails one own check: core_clk skew across the block is 0.939 ns against
+  0.8 ns (`make check-clocks` on lane run 28 and top run 17; each partition is within 0.7 ns). The
+  lanes' registers sit 0.51 to 0.54 ns before the top's: the flow matches them at the tree stage
+  on estimated wires, and the routed tree made the top's registers 0.27 ns later and the lanes'
+  0.03 ns (runs/power_recovery.rst). The fix planned is an ECO step on the extracted route that
+  delays each lane's clock pin to the top's register mean.
+- Release 1.2 (power recovery) is built but not released: `signoff run --release`, `make
+  handoff` and the rebuilt records (runs/gray_report.rst, the gate-level runs of
+  runs/bonded_deskew.rst, the pins, clock means and power of doc/integration.rst, the run table's
+  pictures) have not been made from lane run 28 and top run 17. doc/cdc.rst already describes the
+  gated clocks.
+- The top balances its clock with `sg13g2_buf_1` delay buffers in front of its clock gates and
+  leaf buffers: 1,753 in top run 17; the 2,276 of top run 16's tree stage took about 5.2 mW by
+  the project's estimate.
+  Fewer, slower delay cells were not tried. Its ring clock registers sit about 0.5 ns after the
+  core registers (means 3.654 and 3.185 ns at the slow corner, top run 17), not just before them
+  as in release 1.1.
+- The top's global route keeps no Metal5 tracks back (83-row strip); with 0.1 kept it overflowed
+  311 times at 83 rows (scratch top run 16). The top's die lies 10.9 um of height inside the
+  utilization check's outline in top run 17.
 - Sign-off does not read the sby proofs, so the survivors it draws stay survivors in its figures
-  (lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13 minutes to build,
+  (release 1.1: lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13 minutes to build,
   one minute to run) is outside sign-off's bench runs.
 - Lane mutant 99's proof leaves out the lane port `dsk_framed` between the fall of the core reset
   and the next core edge, where the mutant differs. No check at the chip pins can see it.
@@ -145,7 +165,7 @@ of the top beside it for part of the time. Results repeat exactly at `THREADS=8`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 20 minutes on 4 threads) |
+| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 20 to 24 minutes on 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
