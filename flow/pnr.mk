@@ -142,13 +142,20 @@ $(BUILD)/9_drt.odb: $(BUILD)/9_drt.odb.hash
 ECO_HOLD := flow/eco_hold.tcl
 ECO_HOLD_SDC := $(if $(filter jte_lane,$(LEVEL)),$(SHIFT_SDC),$(SDC) $(SHIFT_SDC))
 # Repair of the last timing misses on the extracted detailed route
+# At the top a first step delays each lane's core clock pin to the top's
+# registers on the extracted route (flow/eco_lane_clocks.tcl), and the
+# repair rounds start from its result.
+ECO_LANE_CLOCKS := $(if $(filter jte_top,$(LEVEL)),flow/eco_lane_clocks.tcl $(LANE_REPORT) $(LANE_CLOCK_SCRIPTS))
+ECO_FIRST := $(if $(filter jte_top,$(LEVEL)),9_lanes,9_drt)
 $(BUILD)/9_eco.odb.hash: $(BUILD)/9_drt.odb $(SDC) flow/setup.tcl flow/report_stage.tcl flow/extract.tcl \
-        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) $(ECO_HOLD) $(ECO_HOLD_SDC) FORCE
+        flow/eco_extract.tcl flow/eco.tcl $(TOP_INPUTS) $(ECO_HOLD) $(ECO_HOLD_SDC) $(ECO_LANE_CLOCKS) FORCE
 	$(call stamp,$(LEVEL) $(STAGE_CORNERS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.odb.hash
 	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_drt)
-	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_drt)
+	$(if $(filter jte_top,$(LEVEL)),$(call openroad_run,flow/eco_lane_clocks.tcl,9_eco_lane_clocks,CORNERS="$(STAGE_CORNERS)"))
+	$(if $(filter jte_top,$(LEVEL)),$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_lanes,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_lanes))
+	$(call openroad_run,flow/eco.tcl,9_eco,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=$(ECO_FIRST))
 	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
 	$(call openroad_run,flow/eco.tcl,9_eco_2,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
 	$(call openroad_run,flow/eco_extract.tcl,9_eco_extract_3,CORNERS="$(STAGE_CORNERS)" ECO_INPUT=9_eco)
