@@ -22,9 +22,9 @@ the raw resets and the lane clock, which only pass through the top. In shift
 mode one test clock drives every clock pin, and no scan chain crosses a
 domain or a level.
 
-This plan covers the hand-off of lane run 24 and top run 14, which one
-``make signoff`` built at commit 0577b53. The figures in the tables come from
-those runs.
+This plan covers release 1.2, the hand-off of lane run 29 and top run 18,
+which one ``make signoff`` built at commit 0d663e7. The figures in the tables
+come from those runs.
 
 
 Crossings in each lane
@@ -303,8 +303,8 @@ Checks
 What                                         How it is checked
 ============================================ ===============================================
 Every crossing has a listed scheme and the   sign-off crossing check on the final netlist of
-netlist has its structure                    each level, in func mode and in test modes
-                                             with the reset bypass
+netlist has its structure                    each level, in func mode (shift mode only
+                                             shifts the chains and is not searched)
 Every crossing path is bounded, and no       sign-off timing (constrained, exceptions) and
 bound is longer than 6.0 ns                  the early check in CI
 Gray-bus spread within 1.0 ns and delay      ``make check-gray`` on each lane as placed in
@@ -366,60 +366,60 @@ register without a clock.
      - synchroniser, ``u_rx.wptr_gray``
      - write pointer, word counter, phase
      - 32
-     - lane run 24
+     - lane run 29
    * - lane
      - synchroniser, ``u_rx.rptr_gray``
      - read pointer
      - 9
-     - lane run 24
+     - lane run 29
    * - lane
      - synchroniser, ``u_rx.overflow_toggle``
      - dropped words
      - 1
-     - lane run 24
+     - lane run 29
    * - lane
      - reset, ``core_rst_n``
      - raw resets and both restarts
      - 8
-     - lane run 24
+     - lane run 29
    * - top
      - synchroniser, ``request``
      - request, acknowledge, core ready
      - 3
-     - top run 14
+     - top run 18
    * - top
      - qualified, ``request_address``
      - request data
      - 65
-     - top run 14
+     - top run 18
    * - top
      - qualified, ``reply_data``
      - reply data
      - 82
-     - top run 14
+     - top run 18
    * - top
      - other, ``core_rst_n``
      - resets into the lanes
      - 8
-     - top run 14
+     - top run 18
    * - top
      - reset, ``core_rst_n``
      - raw core and ring resets
      - 4
-     - top run 14
+     - top run 18
    * - top
      - static, ``u_lane*.res_pp[19]``
      - constant result bits
      - 56
-     - top run 14
+     - top run 18
 
 The lane has 50 crossings and the top 218. Sign-off's timing of both levels
 found every path between clocks timed or bounded in both modes, every
 exception with a reason and matching paths, no blanket exception, and no
 bound longer than 6.0 ns (21 exceptions in the lane, 11 in the top).
 
-``make check-gray`` measured the Gray buses of all four lanes of lane run 24
-as placed in top run 14, at the slow corner, with clocks propagated, 5% OCV
+``make check-gray`` measured the Gray buses of all four lanes of lane run 29
+as placed in top run 18, at the slow corner, with clocks propagated, 5% OCV
 and the extraction scaled by 1.12 as sign-off does. The four lanes gave the
 same figures, which are listed below. The spread runs from the early arrival
 of the faster edge to the late arrival of the slower one. The fast corner is
@@ -428,18 +428,19 @@ in the Gray-bus report.
 ===== ==== ================= ============= =====================
 Bus   Bits Longest delay     Spread        Limits
 ===== ==== ================= ============= =====================
-wptr  9    0.524 ns          0.192 ns      6.0 ns and 1.0 ns
-rptr  9    0.681 ns          0.348 ns      6.0 ns and 1.0 ns
-words 16   0.489 ns          0.181 ns      6.0 ns and 1.0 ns
-phase 7    0.743 ns          0.427 ns      6.0 ns and 1.0 ns
+wptr  9    0.500 ns          0.113 ns      6.0 ns and 1.0 ns
+rptr  9    0.675 ns          0.344 ns      6.0 ns and 1.0 ns
+words 16   0.453 ns          0.117 ns      6.0 ns and 1.0 ns
+phase 7    0.883 ns          0.558 ns      6.0 ns and 1.0 ns
 ===== ==== ================= ============= =====================
 
 ``make check-floorplan`` traced the chains on the placed databases from which
-lane run 24 and top run 14 were routed. No chain ends on a ``stage1`` flop. The
-chains end on ``u_measure.u_band_engine.g_band[0].u_state.h2[9]``,
-``reg_rdata[26]_reg`` and ``u_rx.words[1]`` in the lane, and on
-``mask_failures[53]``, ``u_prbs.block_errors[5]`` and ``ring_out_valid`` in the
-top. None of them is a Gray launch flop.
+lane run 29 and top run 18 were routed. No chain ends on a ``stage1`` flop. The
+chains end on ``u_rx.u_regs.counter[91]``,
+``u_measure.u_band_engine.g_band[0].u_state.window_count[7]`` and
+``u_rx.words[6]`` in the lane, and on ``mask_failures[17]``,
+``u_mask_check.queue_fill[3]`` and ``u_ring.in_data[9]`` in the top. None of
+them is a Gray launch flop.
 
 
 What was checked and what was not
@@ -455,29 +456,29 @@ What was checked and what was not
    * - Every crossing has a listed scheme, and the synchronizer structure is
        present
      - sign-off's crossing check on the final database of each level, func mode
-     - lane run 24, top run 14: pass
+     - lane run 29, top run 18: pass
    * - Every crossing path is bounded, no bound is over 6.0 ns, every
        exception has a reason
      - sign-off timing (constrained, exceptions), both modes, three corners
-     - lane run 24, top run 14: pass
+     - lane run 29, top run 18: pass
    * - Gray spread within 1.0 ns and delay within 6.0 ns
      - ``make check-gray`` on every lane as placed in the top
-     - lane run 24 in top run 14: pass
+     - lane run 29 in top run 18: pass
    * - Gray coding, one bit per edge
      - assertions ``wptr_gray_step``, ``words_gray_step`` and ``rptr_gray_step``
        in ``jte_lane_rx``, active in every bench run
-     - eleven bench runs in sign-off of top run 14: pass
+     - eleven bench runs in sign-off of top run 18: pass
    * - No stale pointer compared after a restart
      - bench runs of each reset alone in mid-traffic, of a stopped lane clock
        and of a software restart
-     - sign-off bench of top run 14: pass
+     - sign-off bench of top run 18: pass
    * - Handshake across resets
      - bench runs of a ring reset and a core reset in mid-access, and of an
        access in the first cycle after each reset ends
-     - sign-off bench of top run 14: pass
+     - sign-off bench of top run 18: pass
    * - No chain ends on a synchronizer's first stage
      - ``make check-floorplan`` on the placed database
-     - placed databases of lane run 24 and top run 14: every chain item
+     - placed databases of lane run 29 and top run 18: every chain item
        passes
 
 The following were not checked by any tool, and rest on the design arguments
@@ -505,7 +506,7 @@ above.
 * ``make check-floorplan`` checks the chain ends for ``stage1`` flops only.
   That no chain ends on a Gray launch flop was read from the chain ends
   listed above. Run on the final databases, its chain trace stops at the
-  delay cells that the ECO added and reports the chains as broken (seen
-  again on the final lane of lane run 21), so it was run on the placed
+  delay cells that the ECO added and reports the chains as broken (as on the
+  final databases of lane run 29 and top run 18), so it was run on the placed
   databases. The scan shift simulation passes every chain of both final
   netlists.

@@ -8,8 +8,8 @@ You place it on the chip in orientation N, with the lanes facing the SerDes
 below, the mappers above and the register ring to the west. The block routes
 on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
-The figures below come from lane run 24 and top run 14, which one
-``make signoff`` built at commit 0577b53. Each table names the run behind its
+The figures below come from lane run 29 and top run 18, which one
+``make signoff`` built at commit 0d663e7. Each table names the run behind its
 figures.
 
 
@@ -19,21 +19,22 @@ Outline and placement
 =================================== ================================= ===========
 Figure                              Value                             Run
 =================================== ================================= ===========
-die (x by y)                        3,652.80 x 1,655.64 um            top run 14
-core inset, west and east edges     26.88 um                          top run 14
-core inset, north and south edges   7.56 um (two rows)                top run 14
-lane partition (x by y)             877.2 x 1,304.1 um                lane run 24
-lower left corner of lane N         x = 26.88 + 907.2 N, y = 18.90 um top run 14
+die (x by y)                        3,652.80 x 1,576.26 um            top run 18
+core inset, west and east edges     26.88 um                          top run 18
+core inset, north and south edges   7.56 um (two rows)                top run 18
+lane partition (x by y)             877.20 x 1,236.06 um              lane run 29
+lower left corner of lane N         x = 26.88 + 907.2 N, y = 18.90 um top run 18
 =================================== ================================= ===========
 
 The width is set by the row of partitions. The height is the three rows
-below the lanes, the lanes, and the 86 rows (325.08 um) of the top's strip
-above them, one row less than the die-area goal leaves (run record "Top
-strip, from data flow", attempt A6). At the specification's 56% utilization
-of the routed cells the die would be 1,632.41 um high with the lanes as they
-are, or 1,660.78 um with each lane at its own 56% outline (``make
-check-utilization``, top run 14), so the die is 5.14 um shorter than that
-outline.
+below the lanes, the lanes, and the 83 rows (313.74 um) of the top's strip
+above them. The strip takes the rows that 56% utilization gives for the
+top's own cells and tables (75 in top run 18) and eight more for routing (run
+record "Power recovery", section "The strip"). At the specification's 56%
+utilization of the routed cells the die would be 1,559.72 um high with the
+lanes as they are, or 1,587.12 um with each lane at its own 56% outline
+(``make check-utilization``, top run 18), so the die is 10.86 um shorter than
+that outline.
 
 Place the block in orientation N (R0). A mirror moves the pin sides away from
 the chip's floorplan, and a quarter turn also puts the TopMetal1 supply straps
@@ -51,28 +52,28 @@ from the south end of the west and east edges.
 ============ ========================================================= ======== ====================== ==========
 Edge         Pins                                                      Layer    Span (um)              Run
 ============ ========================================================= ======== ====================== ==========
-south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   745.92 to 841.92       top run 14
+south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   745.92 to 841.92       top run 18
              ``lane_rst_n0``, ``lane_clk0``
-south        the same for lane 1                                       Metal4   1,653.12 to 1,749.12   top run 14
-south        the same for lane 2                                       Metal4   2,560.32 to 2,656.32   top run 14
-south        the same for lane 3                                       Metal4   3,467.52 to 3,563.52   top run 14
-north        ``map0_cn[15:0]``, ``map0_fp``, ``map0_ready``,           Metal4   4.80 to 22.08          top run 14
+south        the same for lane 1                                       Metal4   1,653.12 to 1,749.12   top run 18
+south        the same for lane 2                                       Metal4   2,560.32 to 2,656.32   top run 18
+south        the same for lane 3                                       Metal4   3,467.52 to 3,563.52   top run 18
+north        ``map0_cn[15:0]``, ``map0_fp``, ``map0_ready``,           Metal4   4.80 to 22.08          top run 18
              ``map0_valid`` (above the west margin, 0.96 um apart)
-north        ``map1_cn[15:0]``, ``map1_valid``, ``map1_ready``,        Metal4   841.92 to 899.52       top run 14
+north        ``map1_cn[15:0]``, ``map1_valid``, ``map1_ready``,        Metal4   841.92 to 899.52       top run 18
              ``map1_fp``
-north        ``scan_in[2:0]``, ``scan_out[2:0]`` (lane 0's chains)     Metal4   868.32 to 892.32       top run 14
-north        ``scan_in[5:3]``, ``scan_out[5:3]`` (lane 1's chains)     Metal4   1,775.52 to 1,799.52   top run 14
-north        ``core_rst_n``, ``core_clk``                              Metal4   1,833.12 to 1,835.52   top run 14
-north        the same mapper pins for client 2                         Metal4   1,849.92 to 1,893.12   top run 14
-north        ``scan_in[13:12]``, ``scan_out[13:12]`` (the top's core   Metal4   2,404.32 to 2,500.32   top run 14
+north        ``scan_in[2:0]``, ``scan_out[2:0]`` (lane 0's chains)     Metal4   868.32 to 892.32       top run 18
+north        ``scan_in[5:3]``, ``scan_out[5:3]`` (lane 1's chains)     Metal4   1,775.52 to 1,799.52   top run 18
+north        ``core_rst_n``, ``core_clk``                              Metal4   1,833.12 to 1,835.52   top run 18
+north        the same mapper pins for client 2                         Metal4   1,849.92 to 1,893.12   top run 18
+north        ``scan_in[13:12]``, ``scan_out[13:12]`` (the top's core   Metal4   2,404.32 to 2,500.32   top run 18
              chains), ``test_mode``, ``scan_en``
-north        ``scan_in[8:6]``, ``scan_out[8:6]`` (lane 2's chains)     Metal4   2,682.72 to 2,706.72   top run 14
-north        the same mapper pins for client 3                         Metal4   2,757.12 to 2,800.32   top run 14
-west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,393.98 to 1,507.38   top run 14
+north        ``scan_in[8:6]``, ``scan_out[8:6]`` (lane 2's chains)     Metal4   2,682.72 to 2,706.72   top run 18
+north        the same mapper pins for client 3                         Metal4   2,757.12 to 2,800.32   top run 18
+west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,326.78 to 1,429.68   top run 18
              ``ring_out_data[15:0]``, ``ring_out_valid``,
              ``ring_rst_n``, ``scan_out[14]``, ``ring_clk``,
              ``scan_in[14]`` (the ring's chain)
-east         ``scan_in[11:9]``, ``scan_out[11:9]`` (lane 3's chains)   Metal3   1,328.88 to 1,339.38   top run 14
+east         ``scan_in[11:9]``, ``scan_out[11:9]`` (lane 3's chains)   Metal3   1,261.68 to 1,272.18   top run 18
 ============ ========================================================= ======== ====================== ==========
 
 Within each south group the SerDes pins come first, then ``lane_rst_nN`` and
@@ -89,11 +90,13 @@ chains and the test controls in the middle of the free north stretch
 between capture buffer 1 and the mask table, and the ring's chain with the
 ring.
 
-The table was read from the final database of top run 14 with
+The table was read from the final database of top run 18 with
 ``make pin-sides``, which runs ``scripts/pin_sides.tcl`` on the final database
 of each level. The script groups the block pins by bus, edge and layer and
-prints the span of their centres along the edge. Exact pin shapes are in the
-hand-off GDS and in the DEF that the flow writes beside the final database.
+prints the span of their centres along the edge. It puts every north
+``scan_in`` and ``scan_out`` bit in one group, so the span of each chain's
+pins on the north edge was read from the DEF that the flow writes beside the
+final database. Exact pin shapes are in the hand-off GDS and in that DEF.
 
 
 Supply
@@ -103,11 +106,12 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are vertical
 TopMetal1 straps, 3.6 um wide, which alternate between ``VSS`` and ``VDD``
 every 37.8 um. The first ``VSS`` strap is centred at x = 49.68 um and the first
 ``VDD`` strap at x = 87.48 um, so each net repeats every 75.6 um. There are 48
-``VSS`` and 47 ``VDD`` straps (top run 14).
+``VSS`` and 47 ``VDD`` straps (top run 18).
 
-The straps over the strip (y = 1,326.3 um to the north edge), below the lanes
-(y = 0 to 15.8 um) and in the three channels between lanes are the top's own
-pins. Over each partition the straps at the same x positions are the lane's
+The straps over the strip (from y = 1,258.1 um for ``VDD`` and 1,258.2 um for
+``VSS`` to the north edge), below the lanes (from y = 0 to 15.6 um for ``VDD``
+and 15.8 um for ``VSS``) and in the three channels between lanes are the top's
+own pins. Over each partition the straps at the same x positions are the lane's
 own TopMetal1 pins, which the top joins to its straps at both ends. Connect
 the chip's horizontal TopMetal2 straps to every TopMetal1 strap where they
 cross, over the partitions as well as over the strip. Both levels' IR-drop
@@ -121,18 +125,18 @@ pins with ideal supplies there.
 ====== ======= ================== ================== =========== ==================================
 Level  Limit   ``VDD``            ``VSS``            Run         Source
 ====== ======= ================== ================== =========== ==================================
-lane   1.5%    0.109% (1.30 mV)   0.085% (1.02 mV)   lane run 24 sign-off, ir
-top    1.5%    0.071% (0.846 mV)  0.074% (0.882 mV)  top run 14  sign-off, ir
-block  3%      0.179% (2.15 mV)   0.158% (1.90 mV)   both        sum of the two levels
+lane   1.5%    0.098% (1.18 mV)   0.096% (1.15 mV)   lane run 29 sign-off, ir
+top    1.5%    0.053% (0.64 mV)   0.069% (0.83 mV)   top run 18  sign-off, ir
+block  3%      0.152% (1.82 mV)   0.165% (1.98 mV)   both        sum of the two levels
 ====== ======= ================== ================== =========== ==================================
 
-The block therefore uses at most 0.18% of its 3%. The drop along TopMetal2,
+The block therefore uses less than 0.17% of its 3%. The drop along TopMetal2,
 in the TopVia2 connections, along TopMetal1 between two of your TopMetal2
 straps, and in the package is in neither figure and belongs to the chip.
 How much of the chip's total this leaves depends on the chip's own limit,
-which is not part of this block's specification. The block draws 165.42 mW
-at the typical corner in the bench's sustained workload (top run 14, four
-lanes included), about 138 mA at 1.2 V.
+which is not part of this block's specification. The block draws 105.74 mW
+at the typical corner in the bench's sustained workload (top run 18, with
+each of the four lanes at the 20.37 mW of lane run 29), about 88 mA at 1.2 V.
 
 
 Clocks
@@ -150,8 +154,9 @@ test_clk     tester                    25 MHz (timed at 40.0 ns) on all six cloc
 ============ ========================= ============================================================
 
 The functional clocks are asynchronous to each other, and no phase relation
-between them is assumed. The block divides, muxes and generates no clock, so
-you need no generated clock for it. Its own crossings are listed in the
+between them is assumed. The block divides, muxes and generates no clock.
+Its clock gates (``sg13g2_slgcp_1``) each drive registers of one clock only,
+so you need no generated clock for it. Its own crossings are listed in the
 clock-domain crossing plan.
 
 Insertion
@@ -166,14 +171,14 @@ and do the same for the ring on ``ring_clk``. The SerDes inputs count from the
 ================================================= ========= ========= ========= =============================
 Figure (ns)                                       slow      typical   fast      Run and source
 ================================================= ========= ========= ========= =============================
-``core_clk``, mean at the top's registers         3.346     2.091     1.408     top run 14, make port-clock-means
-``ring_clk``, mean at the top's registers         3.066     1.932     1.320     top run 14, make port-clock-means
-``test_clk``, mean at the top's registers (shift) 3.319     2.076     1.400     top run 14, make port-clock-means
-``core_clk``, mean over all 15,945 clock pins     3.198                         top run 14, make check-clocks
-``core_clk``, longest insertion (limit 5.1)       3.768                         top run 14, make check-clocks
-``core_clk``, skew across the block (limit 0.8)   0.567                         top run 14, make check-clocks
-``lane_clkN``, longest insertion (limit 2.7)      2.508                         top run 14, make check-clocks
-``lane_clkN``, skew (limit 0.5)                   0.061                         top run 14, make check-clocks
+``core_clk``, mean at the top's registers         3.185     1.969     1.298     top run 18, make port-clock-means
+``ring_clk``, mean at the top's registers         3.650     2.262     1.503     top run 18, make port-clock-means
+``test_clk``, mean at the top's registers (shift) 3.230     1.997     1.317     top run 18, make port-clock-means
+``core_clk``, mean over all 15,945 clock pins     3.017                         top run 18, make check-clocks
+``core_clk``, longest insertion (limit 5.1)       3.571                         top run 18, make check-clocks
+``core_clk``, skew across the block (limit 0.8)   0.617                         top run 18, make check-clocks
+``lane_clkN``, longest insertion (limit 2.7)      2.596                         top run 18, make check-clocks
+``lane_clkN``, skew (limit 0.5)                   0.133                         top run 18, make check-clocks
 ================================================= ========= ========= ========= =============================
 
 These arrivals include a ``sg13g2_buf_4`` that the SDC puts in front of every
@@ -182,9 +187,9 @@ top's registers are the reference that the SDC's mean-arrival helper gives
 the port budgets: the mean over the top's own registers of each clock (2,833
 on ``core_clk``, 302 on ``ring_clk``, 3,135 on ``test_clk``; SRAMs and lanes
 left out). ``make port-clock-means`` reads them with OpenROAD from the final
-database and extraction of top run 14, one corner and mode at a time
-(scripts/port_clock_means.tcl). The sign-off of top run 14 read the worst
-port-register skew from these means at 0.396 ns (``test_clk``, slow corner).
+database and extraction of top run 18, one corner and mode at a time
+(scripts/port_clock_means.tcl). The sign-off of top run 18 read the worst
+port-register skew from these means at 0.623 ns (``test_clk``, slow corner).
 The flat figures come from ``make check-clocks`` at the slow corner only.
 
 
@@ -216,8 +221,8 @@ reset pin to its first register is bounded at 6.0 ns, and its hold check is
 removed. ``scan_en`` and ``test_mode`` are constant in each mode and are not
 timed.
 
-With these budgets the timing checks in the sign-off of top run 14 passed
-with +0.524 ns worst setup slack (func, slow corner) and +0.074 ns worst hold
+With these budgets the timing checks in the sign-off of top run 18 passed
+with +0.556 ns worst setup slack (func, slow corner) and +0.063 ns worst hold
 slack (fast corner, both modes), and every port register was within the skew limit
 of the mean.
 
@@ -243,8 +248,9 @@ following for the chip.
 In func mode ``scan_en`` and ``test_mode`` must be held at 0. For scan shift
 you hold both at 1, hold every raw reset inactive (high) and drive the one
 test clock on ``core_clk``, ``lane_clk0`` to ``lane_clk3`` and ``ring_clk``.
-``test_mode`` bypasses the reset synchronizers, so a raw reset that is
-asserted while shifting reaches every register directly.
+``scan_en`` is the test enable of every clock gate, so every register
+shifts. ``test_mode`` bypasses the reset synchronizers, so a raw reset that
+is asserted while shifting reaches every register directly.
 
 
 Scan chains
@@ -257,11 +263,11 @@ without lockup latches.
 ========================= ======== ============ ============ =================
 Chains                    Level    Domain       Flops each   Run
 ========================= ======== ============ ============ =================
-0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 24
-2, 5, 8, 11               lane N   lane_clkN    127          lane run 24
-12                        top      core_clk     1,416        top run 14
-13                        top      core_clk     1,417        top run 14
-14                        top      ring_clk     302          top run 14
+0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 29
+2, 5, 8, 11               lane N   lane_clkN    127          lane run 29
+12                        top      core_clk     1,416        top run 18
+13                        top      core_clk     1,417        top run 18
+14                        top      ring_clk     302          top run 18
 ========================= ======== ============ ============ =================
 
 Lane N holds chains 3N to 3N + 2. The longest chain takes 1,639 shift cycles,
@@ -276,7 +282,7 @@ Keep-outs
 
 * Routing layers Metal1 to TopMetal1 are the block's over its whole outline.
   Route the chip's signals over the block only on TopMetal2, beside your
-  supply straps. Top run 14 uses 265.7 um of TopMetal1 for its own signals.
+  supply straps. Top run 18 uses 154.2 um of TopMetal1 for its own signals.
 * The block's TopMetal1 straps run to the north and south edges of the die.
 * The block has no cells within 26.88 um of its west and east edges and
   within 7.56 um of its north and south edges. Its pins lie on the die edge.
@@ -326,10 +332,9 @@ OCV.
 
 The manifest also says, for each file, whether sign-off read exactly that
 file (GDS, LEF, Liberty and SDC) or the final database that it was written
-from (netlist and SPEF), and with which verdict. On lane run 21 and top run 11
+from (netlist and SPEF), and with which verdict. On lane run 29 and top run 18
 every GDS, LEF, Liberty and mode SDC was the file that sign-off read, and both
-final databases matched. The lane's verdict was ``SIGNOFF PASS`` and the top's
-``SIGNOFF OPEN``.
+final databases matched. Both verdicts were ``SIGNOFF PASS``.
 
 Note the following before you use the views.
 
@@ -350,25 +355,23 @@ Note the following before you use the views.
 What was checked and what was not
 =================================
 
-Checked on lane run 21 and top run 11:
+Checked on lane run 29 and top run 18:
 
 * sign-off of both levels, which includes timing in both modes at three
   corners, DRC, LVS, the power grid and static IR drop. The lane gave
-  ``SIGNOFF PASS`` with 29 checks passed. The top gave ``SIGNOFF OPEN`` with
-  29 checks passed, and only its die-area goal is open (6,510,209 um2 against
-  6,068,300 um2),
+  ``SIGNOFF PASS`` with 29 checks passed and the top ``SIGNOFF PASS`` with
+  30. Both levels meet their die-area and power goals,
 * the project's own checks (``make -k checks``): flat timing of both modes at
   the slow and fast corners, flat clock insertion and skew, Gray-bus spread,
-  the scan shift simulation of all 15 chains and the four-state simulation
-  all pass. The utilization check passes for the lane (57.2%, with its die
-  inside the outline that 56% gives) and fails for the top (die 6,510,209 um2
-  against an outline of 6,066,837 um2), which is listed as open,
-* ``make handoff``, which collected all 20 files and matched them with
-  sign-off's inputs as described above.
+  the scan shift simulation of all 15 chains, the four-state simulation and
+  the utilization check all pass. The lane is at 57.3% (die 1,084,272 um2
+  against the 1,108,305 um2 outline that 56% gives) and the top at 53.2% (die
+  5,757,763 um2 against 5,797,428 um2).
 
-That ``make handoff`` fails on a build folder with one view missing and one
-empty was shown on the build of lane run 19 and top run 9 and was not
-repeated.
+``make handoff`` on the build of lane run 29 and top run 18 collected all 20
+files and matched them with sign-off's inputs as described above. That it
+fails on a build folder with one view missing and one empty was shown on the
+build of lane run 19 and top run 9 and was not repeated.
 
 Not checked:
 

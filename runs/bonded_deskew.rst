@@ -26,13 +26,14 @@ bonded_minus   Line skews 64, 0, 31 and 9 words, client at -100 ppm, lane 2's
 What was simulated
 ==================
 
-The lines below are the bench's own output in the sign-off of lane run 24
-(build/signoff/jte_lane, Verilator 5.046), once on RTL and once with the
-lane's final netlist (gate level, the lane's routed netlist in each of the
-four lane instances, the top in RTL), each with seed 1. The gate-level runs
-were also made with seeds 2 and 3 and with every register starting at one,
-and each of those eight runs ends ``0 ring timeouts, 0 failed checks`` and
-``BENCH PASS``.
+The lines below are the bench's own output in the sign-off of lane run 29
+(release 1.2, build/signoff/jte_lane, Verilator 5.046), once on RTL and once
+with the lane's final netlist (gate level, the lane's routed netlist in each
+of the four lane instances, the top in RTL), each with seed 1. The
+gate-level runs were also made with seeds 2 and 3 and with every register
+starting at one, on the lane's synthesized netlist as well as its final
+one, and each of those 16 runs ends ``0 ring timeouts, 0 failed checks``
+and ``BENCH PASS``. The RTL lines are the same as in release 1.1.
 
 bonded_plus, on RTL and on the lane netlist (the lines are identical)::
 
@@ -70,14 +71,14 @@ faster lane fills and drops every word it gets beyond lane 3's. The bench
 requires each faster lane's drop count within 16 words of the words it sent
 in excess, its fill at 248 words or more, and no drop on lane 3.
 
-The sign-off of top run 14 (build/signoff/jte_top) ran both runs with the
+The sign-off of top run 18 (build/signoff/jte_top) ran both runs with the
 top's synthesized netlist and with its final netlist, the lanes in RTL, at
 seeds 1 to 3 and with every register starting at one. All 16 runs end ``0
 ring timeouts, 0 failed checks`` and ``BENCH PASS``, and at seed 1 both
 runs print the same lines as on RTL, listed above.
 
-Netlists simulated: the lane's final netlist (lane run 24) with the top in
-RTL, and the top's synthesized and final netlists (top run 14) with the
-lanes in RTL. Not simulated: the top's and the lanes' netlists together in
+Netlists simulated: the lane's synthesized and final netlists (lane run 29)
+with the top in RTL, and the top's synthesized and final netlists (top run
+18) with the lanes in RTL. Not simulated: the top's and the lanes' netlists together in
 one run, and any netlist with back-annotated delays (every gate-level run is
 functional, with the cell models compiled without delays).

@@ -10,11 +10,13 @@ and 97% of the top's own. Every register was clocked on every cycle, and the
 release-1.2 goals are 24.9 mW for ``jte_lane`` and 124.0 mW for ``jte_top``,
 each at least a quarter under release 1.1, measured the same way.
 
-This record covers the flow from commit ef7fbe8 to commit 4dc0234, the
-scratch runs made on the way (each named with its run), and the ``make
-signoff`` from an empty build folder at 4dc0234 (lane run 28, top run 17),
-which met both power goals in sign-off and failed one own check, the
-block's core_clk skew (below).
+This record covers the flow from commit ef7fbe8 to commit 0d663e7, the
+scratch runs made on the way (each named with its run), and two ``make
+signoff`` runs from an empty build folder. The one at 4dc0234 (lane run 28,
+top run 17) met both power goals in sign-off and failed one own check, the
+block's core_clk skew. The one at 0d663e7 (lane run 29, top run 18), with an
+ECO step that delays the lanes' clock pins, passes sign-off and every own
+check and is release 1.2.
 
 Where the power went
 ====================
@@ -473,8 +475,8 @@ um2), and the top's global route keeps no Metal5 tracks back. At 83 rows the
 die lies about 4.5 um of height inside the utilization check's outline of
 top run 16's tree-stage cells with lane run 26's outline.
 
-Release build: lane run 28, top run 17
-======================================
+First release build: lane run 28, top run 17
+============================================
 
 One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
 folder at commit 4dc0234 built lane run 28 (the same GDS as lane run 27) and
@@ -537,18 +539,124 @@ A top register lies 19 to 23 cells from the port, and each lane pin hangs
 from an upper net of the same tree, so the lanes take only a small part of
 the routed wires' extra delay.
 
-Not tried yet: an ECO step on the extracted route that delays each lane's
-core_clk pin to the top's register mean, as the tree stage does on estimated
-wires (about 0.5 ns of buffers ahead of each lane pin, which keeps the
-block's insertion under 5.1 ns: the top's latest register is at 3.569 ns
-by the check).
+The fix, commit 0d663e7: at the top, a first step of the ECO stage
+(flow/eco_lane_clocks.tcl) reads the detailed route and its extraction,
+and puts ``sg13g2_buf_8`` cells beside each lane's core_clk pin, one at a
+time, until the lane's registers (the pin's extracted arrival plus the lane
+view's register mean) come within half a buffer of the top's register mean
+at the slow corner. Only the new cells move in legalization and only their
+nets are routed again; the two ECO rounds that follow repair timing on the
+moved clocks. A first trial with ``sg13g2_buf_1`` read 1.32 ns for one
+buffer: the lane view gives its core_clk pin 0.283 pF.
 
-Not yet done
-============
+A scratch trial of the step on the route of top run 17 (same lane views, 6
+threads) gave:
 
-- The fix of the block's core_clk skew above.
-- ``signoff run --release`` and ``make handoff`` from a build that passes
-  every own check, and the records that follow from it (gray report,
-  bonded runs, integration notes, run table pictures).
+.. list-table::
+   :header-rows: 1
+
+   * - Top run 17's route, slow corner
+     - Lane registers before (ns)
+     - Buffers
+     - Lane registers after, by the step's own estimate (ns)
+   * - u_lane0
+     - 2.664
+     - 3
+     - 3.118
+   * - u_lane1
+     - 2.649
+     - 4
+     - 3.184
+   * - u_lane2
+     - 2.682
+     - 3
+     - 3.124
+   * - u_lane3
+     - 2.651
+     - 4
+     - 3.198
+
+against the top's registers at 3.185 ns. After the ECO rounds and the final
+stage, ``make check-clocks`` read core_clk skew across the block 0.617 ns
+(limit 0.8), the top 0.327 ns and each lane 0.483 ns, insertion 3.571 ns at
+most; in the flat timing the lanes' register means lie 0.13 to 0.26 ns before
+the top's, not 0.51 to 0.54. Flat timing passed both modes at both corners;
+its smallest hold moved to the top-to-lane scan paths (+0.015 ns func and
++0.011 ns shift at the fast corner, ``scan_in[9]`` to
+``u_lane3/u_measure.u_tie.client_sample[27]/SCD``), while the lane-to-top
+paths went from +0.014 to +0.087 ns. ``signoff run --only timing`` of the
+trial's top passed with setup +0.556 ns and hold +0.063 ns.
+
+Release 1.2: lane run 29, top run 18
+====================================
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build
+folder at commit 0d663e7 built lane run 29 (the same GDS as lane runs 27 and
+28) and top run 18 in 3 h 02 min, and exited with status 0
+(runs/make_signoff_runs_29_18.rst). Up to its detailed route the top gave
+the same reports and global-route DEF as top run 17; the ECO step then
+put 3 or 4 ``sg13g2_buf_8`` before each lane's core_clk pin (14 in all),
+and the final DEF equals the trial's above byte for byte (``cmp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (lane run 24, top run 14)
+     - Release 1.2 (lane run 29, top run 18)
+     - Goal or limit
+   * - Sign-off power, jte_lane (mW)
+     - 33.18
+     - 20.368 (38.6% less)
+     - 24.9
+   * - Sign-off power, jte_top, four lanes included (mW)
+     - 165.42
+     - 105.743 (36.1% less)
+     - 124.0
+   * - The top's own cells: clock network / registers / combinational (mW)
+     - 14.43 / 17.42 / 0.84
+     - 13.738 / 9.708 / 0.825
+     -
+   * - A lane: clock network / registers / combinational / SRAMs (mW)
+     - 12.17 / 16.78 / 1.69 / 2.54
+     - 7.691 / 8.740 / 1.394 / 2.542
+     -
+   * - Sign-off setup / hold, lane (ns)
+     - +0.162 / +0.056
+     - +0.234 / +0.048
+     - >= 0
+   * - Sign-off setup / hold, top (ns)
+     - +0.524 / +0.074
+     - +0.556 / +0.063
+     - >= 0
+   * - core_clk skew across the block (ns)
+     - 0.567
+     - 0.617
+     - 0.8
+   * - core_clk insertion, longest (ns)
+     - 3.768
+     - 3.571
+     - 5.1
+   * - Flat func hold, fast corner (ns)
+     - +0.033
+     - +0.015 (``scan_in[9]`` to ``u_lane3/u_measure.u_tie.client_sample[27]/SCD``)
+     - >= 0
+   * - Lane die (um)
+     - 877.20 x 1,304.10
+     - 877.20 x 1,236.06
+     - 56% outline: 1,263.46 high
+   * - Top die (um2)
+     - 6,047,722
+     - 5,757,763
+     - goal 6,068,300; 56% outline 5,797,428
+
+``signoff run --release`` and ``make handoff`` on this build are in its
+run record.
+
+Not done
+========
+
 - The lane's lane clock still takes a 15-buffer delay chain and 58 tree
   buffers for 127 registers; it was left as it was.
+- The top's 1,753 ``sg13g2_buf_1`` clock pad buffers were not replaced by
+  fewer, slower delay cells.

@@ -534,6 +534,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.3%
      - Make signoff, lane run 28, top run 17
+   * - jte_lane
+     - Run 29, make signoff from an empty build folder at 0d663e7, release 1.2 (GDS equal to run 28's)
+     - sign-off
+     - +0.234 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.3%
+     - Make signoff, lane run 29, top run 18
    * - jte_top
      - First synthesis
      - synthesis
@@ -975,6 +985,26 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 53.2%
      - Make signoff, lane run 28, top run 17
    * - jte_top
+     - Scratch ECO trial on run 17's route: lane clock pins delayed to the top's registers
+     - final
+     - +0.438
+     - 0
+     - +0.063 (sign-off timing)
+     -
+     - 0 markers
+     - 53.2%
+     - Power recovery
+   * - jte_top
+     - Run 18, make signoff from an empty build folder at 0d663e7, release 1.2
+     - sign-off
+     - +0.556 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 53.2%
+     - Make signoff, lane run 29, top run 18
+   * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted
      - +0.247
@@ -1016,4 +1046,7 @@ the same commit gave the same GDS at both levels. Lane run 24 and
 top run 14 were built, signed off and checked by one ``make signoff`` from an
 empty build folder; lane run 24's GDS equals lane run 23's, and top run 14's
 equals that of the A6 scratch run of the same floorplan. The A6 scratch runs
-used lane run 23's views.
+used lane run 23's views. Lane run 29 and top run 18 (release 1.2) were built,
+signed off and checked by one ``make signoff`` from an empty build folder;
+lane run 29's GDS equals lane run 28's, and top run 18's flow up to its
+detailed route gave the same reports as top run 17's.

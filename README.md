@@ -12,111 +12,122 @@ per stage, driven by make.
 
 ![Routed top level with the four lane partitions](runs/jte_top_final.png)
 
-Release 1.1 is the last signed-off release. The figures come from lane run 24 and top run 14,
-which one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built, signed off and checked from an
-empty build folder at commit 0577b53 (runs/make_signoff_runs_24_14.rst). Both levels pass
-sign-off (`SIGNOFF PASS`): the lane partition `jte_lane`, and the top `jte_top`, which reads the
-lane as a signed-off block and lies inside its die-area goal. Every own check of `make -k checks`
-passes, the top's utilization included. See "Closed and open" below.
-
-The flow at commit 4dc0234 is the candidate for release 1.2 (power recovery: clock gating and
-leaner clock trees, runs/power_recovery.rst). One `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-from an empty build folder at that commit built lane run 28 and top run 17
-(runs/make_signoff_runs_28_17.rst): the lane is `SIGNOFF PASS` at 20.368 mW against its 24.9 mW
-goal, and the top is `SIGNOFF PASS` at 105.596 mW for the block against 124.0 mW. Every own check
-of `make -k checks` passes but one: core_clk skew across the block is 0.939 ns against 0.8 ns, so
-the `make signoff` target exited with status 2 and the build is not a release. The release runs,
-`make handoff` and the records that follow from that build (Gray report, bonded runs, integration
-notes, pictures) have not been made yet, so release 1.1 stays the last release and its figures stay
-in the table below. runs/signoff.csv holds the figures that this build recorded.
+Release 1.2 (power recovery) is the last signed-off release. Its figures come from lane run 29
+and top run 18, which one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built, signed off and
+checked from an empty build folder at commit 0d663e7 (runs/make_signoff_runs_29_18.rst). Both
+levels pass sign-off (`SIGNOFF PASS`) with their power goals met: the lane partition `jte_lane`
+at 20.368 mW against 24.9 mW, and the top `jte_top`, which reads the lane as a signed-off block,
+at 105.743 mW for the block against 124.0 mW. Every own check of `make -k checks` passes, and
+`signoff run --release` passes both levels. See "Closed and open" below.
 
 ## Targets and measured results
 
-Figures come from lane run 24 and top run 14, their sign-off runs and `make -k checks` in the same
-`make signoff`. Top figures rest on the lane's abstract views. Slow corner is 1.08 V and 125 C
-with 5% OCV.
+Figures come from lane run 29 and top run 18, their sign-off runs and `make -k checks` in the same
+`make signoff` at commit 0d663e7. Top figures rest on the lane's abstract views. Slow corner is
+1.08 V and 125 C with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DRC markers | 0 | lane 0; top 0 | sign-off of lane 24 and top 14 |
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.162 ns; top +0.524 ns | sign-off of lane 24 and top 14 |
-| hold, slow and fast, both modes | slack >= 0 | lane +0.056 ns; top +0.074 ns; flat timing +0.033 ns (func) and +0.033 ns (shift), fast corner | sign-off; make checks |
-| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.768 ns at most; skew 0.474 to 0.475 ns in each lane, 0.283 ns in the top | make checks (flat, top run 14) |
-| core_clk skew across the block | <= 0.8 ns | 0.567 ns | make checks (flat, top run 14) |
-| lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.508 ns at the block (built to about 2.5 ns for shift-mode port skew) / 0.061 ns | make checks (flat, top run 14) |
-| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.427 / 0.743 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 24, top run 14; runs/gray_report.rst) |
-| utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,143,957 um2 against 1,168,843 um2; top 52.1%, die 6,047,722 um2 against 6,066,497 um2 | make check-utilization |
-| die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,143,957 um2; top 6,047,722 um2 | sign-off goals |
-| static IR drop | 1.5% per level | lane 0.109%; top 0.074% | sign-off of both |
-| power, typical, release 1.1 | - | lane 33.18 mW; top 165.42 mW (four lanes included) | sign-off of both |
-| power, typical, release 1.2 goal | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.368 mW (lane run 28); top 105.596 mW (top run 17, four lanes included); core_clk setup in sign-off lane +0.234 ns, top +0.537 ns; hold lane +0.048 ns, top +0.061 ns | sign-off of lane 28 and top 17 at 4dc0234 (runs/make_signoff_runs_28_17.rst) |
+| DRC markers | 0 | lane 0; top 0 | sign-off of lane 29 and top 18 |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.234 ns; top +0.556 ns | sign-off of lane 29 and top 18 |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.048 ns; top +0.063 ns; flat timing +0.015 ns (func) and +0.011 ns (shift), fast corner | sign-off; make checks |
+| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.571 ns at most; skew 0.483 ns in each lane, 0.327 ns in the top | make checks (flat, top run 18) |
+| core_clk skew across the block | <= 0.8 ns | 0.617 ns | make checks (flat, top run 18) |
+| lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.596 ns at the block (the lane's tree is built to about 2.3 ns for shift-mode port skew) / 0.133 ns | make checks (flat, top run 18) |
+| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.558 / 0.883 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 29, top run 18; runs/gray_report.rst) |
+| utilization (die cost) | die no larger than the outline at 56% | lane 57.3%, die 1,084,272 um2 against 1,108,305 um2; top 53.2%, die 5,757,763 um2 against 5,797,428 um2 | make check-utilization |
+| die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,084,272 um2; top 5,757,763 um2 | sign-off goals |
+| static IR drop | 1.5% per level | lane 0.098%; top 0.069% | sign-off of both |
+| power, typical, workload 414,781.3 ns | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.368 mW; top 105.743 mW (release 1.1: 33.18 and 165.42 mW) | sign-off of lane 29 and top 18 |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
-| cells (synthesis): lane, top | ceilings of the limits | 23,240, 15,588 | synthesis |
+| cells (synthesis): lane, top | ceilings of the limits | 19,533, 12,778 | synthesis |
 | SRAMs | 15 | 15 | |
 
 ## Closed and open
 
 Closed: RTL of both levels, the bench and model, the flow from synthesis to GDS with an ECO stage
 on the extracted route, one `make signoff` from an empty build folder that builds both levels,
-signs them off and runs the own checks (lane run 24, top run 14), sign-off of both levels with the
-top inside its die-area goal (an 86-row strip of 325.08 um above three south rows,
-runs/top_strip_redesign.rst, attempts A4 to A6), every own check of `make -k checks` (Gray buses,
-clocks, flat timing of both modes at both corners, scan shift, four-state, utilization of both
-levels), the hand-off views (`make handoff`), the late lane
-reply (the executor drops a reply owed to a timed-out access; unit test `make unit-tests`), the
-one-step rule of `serdes_phase` in every bench run with an assertion on it, and the ECO's RSZ-0074
-(runs/eco_rsz0074.rst). Every mutant survivor has an answer (runs/mutant_survivors.rst): the top's
-`lead_phase` mutant is caught by the bench run `bond_restart`, the capture period's upper half by
-`make capture-wrap`, and the other six are proved equivalent with sby (`make equivalence`, nine
-proofs, each also seen to fail on a mutation that changes an output).
+signs them off and runs the own checks (lane run 29, top run 18), sign-off of both levels with the
+top inside its die-area goal and both power goals met, `signoff run --release` of both levels,
+every own check of `make -k checks` (Gray buses, clocks, flat timing of both modes at both
+corners, scan shift, four-state, utilization of both levels), the hand-off views (`make
+handoff`), the power recovery of release 1.2 (clock gating from synthesis, gate groups split and
+placed beside their registers, leaf buffers sized for their loads, the top's clock units padded
+to their mean and each lane's clock pin delayed to the top's registers on the extracted route;
+runs/power_recovery.rst), the late lane reply (the executor drops a reply owed to a timed-out
+access; unit test `make unit-tests`), the one-step rule of `serdes_phase` in every bench run with
+an assertion on it, and the ECO's RSZ-0074 (runs/eco_rsz0074.rst). Every mutant survivor has an
+answer (runs/mutant_survivors.rst): the top's `lead_phase` mutant is caught by the bench run
+`bond_restart`, the capture period's upper half by `make capture-wrap`, and the other six are
+proved equivalent with sby (`make equivalence`, nine proofs, each also seen to fail on a mutation
+that changes an output).
 
 Open, with its figure in signoff/pending: none.
 
 Also open, outside signoff/pending:
 
-- Release 1.2's build fails one own check: core_clk skew across the block is 0.939 ns against
-  0.8 ns (`make check-clocks` on lane run 28 and top run 17; each partition is within 0.7 ns). The
-  lanes' registers sit 0.51 to 0.54 ns before the top's: the flow matches them at the tree stage
-  on estimated wires, and the routed tree made the top's registers 0.27 ns later and the lanes'
-  0.03 ns (runs/power_recovery.rst). The fix planned is an ECO step on the extracted route that
-  delays each lane's clock pin to the top's register mean.
-- Release 1.2 (power recovery) is built but not released: `signoff run --release`, `make
-  handoff` and the rebuilt records (runs/gray_report.rst, the gate-level runs of
-  runs/bonded_deskew.rst, the pins, clock means and power of doc/integration.rst, the run table's
-  pictures) have not been made from lane run 28 and top run 17. doc/cdc.rst already describes the
-  gated clocks.
+- The smallest hold margins of the block are now on the top-to-lane scan paths: +0.015 ns (func)
+  and +0.011 ns (shift) at the fast corner in flat timing, from `scan_in[9]` to
+  `u_lane3/u_measure.u_tie.client_sample[27]/SCD` (top run 18). They were +0.033 ns in release
+  1.1 (`u_lane2/map_valid` to `u_map2.input_valid`). The lanes' clock pins are now delayed by
+  3 or 4 `sg13g2_buf_8` each, which moved margin from these paths to the lane-to-top paths
+  (+0.087 ns at least).
+- In the flat check the lanes' core registers still lie 0.13 to 0.26 ns before the top's (block
+  skew 0.617 ns against 0.8 ns). The ECO step aims at the lane view's register mean, which
+  differs from the flat one.
 - The top balances its clock with `sg13g2_buf_1` delay buffers in front of its clock gates and
-  leaf buffers: 1,753 in top run 17; the 2,276 of top run 16's tree stage took about 5.2 mW by
-  the project's estimate.
-  Fewer, slower delay cells were not tried. Its ring clock registers sit about 0.5 ns after the
-  core registers (means 3.654 and 3.185 ns at the slow corner, top run 17), not just before them
-  as in release 1.1.
+  leaf buffers: 1,753 in top run 18; the 2,276 of top run 16's tree stage took about 5.2 mW by
+  the project's estimate. Fewer, slower delay cells were not tried. Its ring clock registers sit
+  about 0.5 ns after the core registers (means 3.650 and 3.185 ns at the slow corner, top run
+  18), not just before them as in release 1.1. The lane's lane clock keeps a 15-buffer delay
+  chain.
 - The top's global route keeps no Metal5 tracks back (83-row strip); with 0.1 kept it overflowed
   311 times at 83 rows (scratch top run 16). The top's die lies 10.9 um of height inside the
-  utilization check's outline in top run 17.
+  utilization check's outline in top run 18.
+- In the top's second ECO round, the session that reads the extracted spef files reports
+  -1.284 ns at `u_mask.u_macro/A_WEN`, while the extraction of the same database reads +0.438 ns
+  for core_clk and sign-off +0.556 ns; repair resizes four cells for it. The cause was not traced
+  (runs/make_signoff_runs_29_18.rst).
 - Sign-off does not read the sby proofs, so the survivors it draws stay survivors in its figures
-  (release 1.1: lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13 minutes to build,
-  one minute to run) is outside sign-off's bench runs.
+  (release 1.2: lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13
+  minutes to build, one minute to run) is outside sign-off's bench runs.
 - Lane mutant 99's proof leaves out the lane port `dsk_framed` between the fall of the core reset
   and the next core edge, where the mutant differs. No check at the chip pins can see it.
 - The late-reply case is tested at the executor's ports only, since no pin can make a lane answer
   late.
-- The top's strip routes in the flow at 86 rows above three south rows, but the margin is small:
-  85 rows above four south rows, the same die, stayed at 3 overflow after the route's congestion
-  iterations (attempt A6), and at 84 rows the same rules gave 0 overflow in one placement and
-  265 in another whose test pins lay 2.4 um apart.
 - The project's floorplan check (`make check-floorplan`) holds placed utilization to 56 +- 5%.
-  It is run in CI on the lane only; on the top's placed database (top run 14) it reads 49.5% and
-  fails. `make check-utilization`, which holds each die to the 56% outline of its routed cells,
-  passes on both levels.
-- The flat func hold at the fast corner is +0.033 ns, the smallest hold margin of the build
-  (`u_lane2/map_valid` to `u_map2.input_valid`, top run 14).
+  It is run in CI on the lane only; on the top's placed database (top run 18) it reads 48.8% and
+  fails, since the strip's height is set by its routing. `make check-utilization`, which holds
+  each die to the 56% outline of its routed cells, passes on both levels.
+- `make ci` took 23 min 45 s on this machine with an empty HOME, over its 20-minute aim.
 
 ## Releases
 
 Each release is named by the commit whose flow built its figures. The layouts and hand-off views
 are not committed: `make signoff` and `make handoff` build them from the files of that commit and
 the IHP SG13G2 kit.
+
+### Release 1.2
+
+Release 1.2 is the flow of commit 0d663e7, which built lane run 29 and top run 18. The commits
+after it change only records, documents and signoff/pending. Against release 1.1 it recovers
+power: the lane draws 20.368 mW instead of 33.18 (38.6% less) and the block 105.743 mW instead of
+165.42 (36.1% less), on the same workload of 414,781.3 ns at the typical corner. Synthesis gates
+the clock of every register group that shares an enable (`sg13g2_slgcp_1`, test enable on
+`scan_en`), and the layout splits each gate into groups of at most eight registers within 150
+um, places it at its group's centre, sizes the leaf buffers for their loads and balances the
+units by padding. The cells shrank (lane 23,240 to 19,533, top 15,588 to 12,778), and so did
+the dies: the lane is 877.20 x 1,236.06 um and the top 3,652.80 x 1,576.26 um (5,757,763 um2)
+with an 83-row strip, and both lie inside their 56% outlines. The top's global route keeps all
+Metal5 tracks, and its ECO stage first delays each lane's core_clk pin to the top's registers on
+the extracted route, which brought the block's core_clk skew from 0.939 ns (top run 17, the
+first build of this flow) to 0.617 ns. runs/power_recovery.rst has the figures and every attempt.
+`signoff run --release` on the build of lane run 29 and top run 18:
+
+| level | verdict | open |
+|---|---|---|
+| jte_lane | SIGNOFF PASS (30 passed) | none |
+| jte_top | SIGNOFF PASS (31 passed) | none |
 
 ### Release 1.1
 
@@ -158,8 +169,9 @@ To rebuild a release from a clean checkout of its commit, with the kit under
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make handoff
 
-The first took 187 minutes on 15 cores for lane run 24 and top run 14, with scratch runs
-of the top beside it for part of the time. Results repeat exactly at `THREADS=8`.
+The first took 182 minutes on 15 cores for lane run 29 and top run 18 (187 minutes for
+release 1.1), with a scratch run of the top and the lane's release run beside it for part of
+the time. Results repeat exactly at `THREADS=8`.
 
 ## Using the repository
 
@@ -170,11 +182,11 @@ of the top beside it for part of the time. Results repeat exactly at `THREADS=8`
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
-| `make gray-report LANE_RUN=24 TOP_RUN=14 FLOW_COMMIT=0577b53` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
+| `make gray-report LANE_RUN=29 TOP_RUN=18 FLOW_COMMIT=0d663e7` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
 | `make power-estimate LEVEL=jte_lane STAGE=7_cts` | the project's own power estimate (not sign-off's): the workload run on the stage's netlist in Verilator with SAIF output, read by OpenSTA at the typical corner, with the clock gates' enable duty and power by register group; `LEVEL=jte_top` adds each lane and the block (about 15 minutes for the lane and 30 for the top on 4 threads, most of it the bench's build) |
 | `make clock-tree-report LEVEL=jte_lane STAGE=final` | each clock tree from its port: register insertion by part (tree buffers, wire, delay, gates), cells by kind, size and level |
 | `make port-clock-means` | prints the mean clock arrival at the top's registers, the reference of the port budgets, for each corner and mode from the routed top (the insertion table of doc/integration.rst) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; the lane's sign-off runs beside the top's layout and the checks beside the top's sign-off; about 150 to 190 minutes at `THREADS=8`) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the checks above (`SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv; the lane's sign-off runs beside the top's layout and the checks beside the top's sign-off; about 180 to 220 minutes at `THREADS=8`) |
 | `make equivalence`, `make capture-wrap` | the sby proofs of mutant survivors and the long capture-period run (outside CI; the capture run builds for about 13 minutes) |
 | `make cases` | rewrites tests/cases from the reference model in model/ |
 | `make handoff` | copies the GDS, the lane's LEF and Liberty, netlists, SPEF and SDC of both levels from the final build into build/handoff, with a manifest of sizes and SHA-256 (`make pin-sides` prints the pins of each final database) |
