@@ -653,6 +653,71 @@ and the final DEF equals the trial's above byte for byte (``cmp``).
 ``signoff run --release`` and ``make handoff`` on this build are in its
 run record.
 
+The top's own power in top run 18
+---------------------------------
+
+Sign-off's instance list of top run 18 puts 24.27 mW on the top's own cells
+(the lanes are counted apart, at 20.368 mW each), against 32.69 mW in top
+run 14. Grouped by instance name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - mW
+   * - Clock tree buffers (tree, leaf, gate leaf, branch, SRAM and lane taps)
+     - 717
+     - 8.092
+   * - Clock pad buffers (``sg13g2_buf_1``)
+     - 1,753
+     - 3.631
+   * - Lane clock buffers of the ECO step (``sg13g2_buf_8``)
+     - 14
+     - 0.372
+   * - Clock gates (``sg13g2_slgcp_1``)
+     - 229
+     - 0.513
+   * - Registers of ``u_mask_check``
+     - 588
+     - 3.037
+   * - Registers of ``u_prbs``
+     - 315
+     - 2.149
+   * - Registers of ``u_capture``
+     - 418
+     - 1.445
+   * - Port and bus registers outside the units
+     - 1,048
+     - 1.328
+   * - Registers of ``u_deskew``, ``u_ring``, ``u_map0`` to ``u_map3`` and ``u_bus``
+     - 762
+     - 1.732
+   * - Buffers named ``wire*`` (long-wire repeaters)
+     - 227
+     - 0.964
+   * - Other logic
+     - 62,746 (fill and tap cells included)
+     - 0.991
+
+The four reset synchronizer registers (0.016 mW) and the SRAMs (0.001 mW)
+make up the rest. The clock pad buffers draw 2.1 uW each at sign-off, against the project's
+estimate of 2.3 uW at top run 16's tree stage. The 14 buffers that bring
+the lanes' clock pins to the top's registers take 0.37 mW, 0.35% of the
+block.
+
+By ``make clock-tree-report LEVEL=jte_top STAGE=final`` (slow corner), the
+top's core_clk registers (2,837 sinks) sit 5 to 23 cells from the port, at a
+mean insertion of 3.182 ns: 2.102 ns in tree buffers, 0.616 ns in wire
+repeaters and pad buffers, 0.274 ns in wire, 0.165 ns in gates and their
+leaf buffers and 0.024 ns in branch buffers. Its cells are 248
+``sg13g2_buf_8``, 76 ``sg13g2_buf_4``, 6 ``sg13g2_buf_2`` and one
+``sg13g2_buf_16`` in the tree, 218 gates with 218 leaf buffers (58
+``sg13g2_buf_8``, 118 ``sg13g2_buf_4``, 42 ``sg13g2_buf_2``), 71 branch
+buffers, and 1,247 ``sg13g2_buf_1`` pads with 39 larger repeaters. Levels 0
+to 14 carry 1 to 32 buffers each at a mean fanout of 1.0 to 2.5, the trunk
+that spans the 3.65 mm die; the pads sit at levels 15 to 21.
+
 Not done
 ========
 
