@@ -99,7 +99,8 @@ Also open, outside signoff/pending:
   It is run in CI on the lane only; on the top's placed database (top run 18) it reads 48.8% and
   fails, since the strip's height is set by its routing. `make check-utilization`, which holds
   each die to the 56% outline of its routed cells, passes on both levels.
-- `make ci` took 23 min 45 s on this machine with an empty HOME, over its 20-minute aim.
+- `.ci/run` (which calls `make ci`) took 21 min 27 s on this machine with an empty HOME at commit
+  d5f44dd, over its 20-minute aim.
 
 ## Releases
 
