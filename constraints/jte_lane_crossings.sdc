@@ -26,10 +26,15 @@ set_false_path -hold -from [get_cells {u_rx.rptr_gray*}] -to [get_cells {u_rx.u_
 set_max_delay 6.0 -ignore_clock_latency -from [get_cells {u_rx.overflow_toggle}] -to [get_cells {u_rx.u_sync_overflow.stage1*}]
 set_false_path -hold -from [get_cells {u_rx.overflow_toggle}] -to [get_cells {u_rx.u_sync_overflow.stage1*}]
 
-# Restart resets between the sides
-# The core side's restart flag and the lane side's synchronized reset clear the other side's reset
-# synchronizer asynchronously, so their delay is bounded and hold is cut.
+# Resets between the sides
+# The lane side's synchronized reset is synchronized again on core_clk, and clears that
+# synchronizer at once only while the core reset is low. The core side's restart flag and
+# lane-up flag clear the lane side's reset synchronizers asynchronously. Their delay is bounded
+# and hold is cut. lane_up itself clears the read side at a core edge and keeps its recovery and
+# removal checks.
 set_max_delay 6.0 -ignore_clock_latency -from [get_cells {u_rx.restarting}] -to [get_cells {u_rx.u_reset_from_core.stage*}]
 set_false_path -hold -from [get_cells {u_rx.restarting}] -to [get_cells {u_rx.u_reset_from_core.stage*}]
-set_max_delay 6.0 -ignore_clock_latency -from [get_cells {u_lane_reset.stage2}] -to [get_cells {u_rx.u_reset_from_lane.stage*}]
-set_false_path -hold -from [get_cells {u_lane_reset.stage2}] -to [get_cells {u_rx.u_reset_from_lane.stage*}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_cells {u_rx.lane_up_stage2}] -to [get_cells {u_rx.u_reset_to_lane.stage*}]
+set_false_path -hold -from [get_cells {u_rx.lane_up_stage2}] -to [get_cells {u_rx.u_reset_to_lane.stage*}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_cells {u_lane_reset.stage2}] -to [get_cells {u_rx.lane_up_stage*}]
+set_false_path -hold -from [get_cells {u_lane_reset.stage2}] -to [get_cells {u_rx.lane_up_stage*}]

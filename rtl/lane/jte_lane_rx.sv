@@ -32,7 +32,11 @@ module jte_lane_rx (
     logic        core_hold_n;
     logic        write_release_n;
     logic        write_rst_n;
-    logic        reset_from_lane_n;
+    logic        lane_up_clear_n;
+    logic        lane_up_stage1;
+    logic        lane_up_stage2;
+    logic        lane_up;
+    logic        lane_side_rst_n;
     logic        read_rst_n;
 
     logic [31:0] serdes_word;
@@ -111,9 +115,36 @@ module jte_lane_rx (
     logic        prbs_error_valid;
     logic [5:0]  prbs_error_bits;
 
-    // Cross restart resets between domains
-    // Both resets assert without a clock on the far side, so a stopped lane clock still empties
-    // the buffer. test_mode masks restarting so that scan shift never resets the write side.
+    // Bring the lane reset to the core clock
+    // A lane reset clears the read side at a core edge, so that no register on the core reset
+    // alone samples a half-cleared value, and the lane side only after that, so that the read
+    // side never samples a cleared lane register. With the core reset also low, the core side
+    // is cleared as a whole, and lane_up clears at once.
+    assign lane_up_clear_n = core_rst_n | lane_rst_n;
+
+    always_ff @(posedge core_clk or negedge lane_up_clear_n) begin
+        if (!lane_up_clear_n) begin
+            lane_up_stage1 <= 1'b0;
+            lane_up_stage2 <= 1'b0;
+        end else begin
+            lane_up_stage1 <= lane_rst_n;
+            lane_up_stage2 <= lane_up_stage1;
+        end
+    end
+
+    assign lane_up = test_mode ? lane_rst_n : lane_up_stage2;
+    assign read_rst_n = core_rst_n & lane_up;
+
+    jte_reset_sync u_reset_to_lane (
+        .clk       (lane_clk),
+        .rst_n_in  (lane_up),
+        .test_mode (test_mode),
+        .rst_n_out (lane_side_rst_n)
+    );
+
+    // Cross restart resets to the lane side
+    // The reset asserts without a lane clock, so a stopped lane clock still empties the buffer.
+    // test_mode masks restarting so that scan shift never resets the write side.
     assign core_hold_n = test_mode | ~restarting;
 
     jte_reset_sync u_reset_from_core (
@@ -123,20 +154,11 @@ module jte_lane_rx (
         .rst_n_out (write_release_n)
     );
 
-    assign write_rst_n = lane_rst_n & write_release_n;
-
-    jte_reset_sync u_reset_from_lane (
-        .clk       (core_clk),
-        .rst_n_in  (lane_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (reset_from_lane_n)
-    );
-
-    assign read_rst_n = core_rst_n & reset_from_lane_n;
+    assign write_rst_n = lane_side_rst_n & write_release_n;
 
     // Register SerDes ports
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_side_rst_n) begin
+        if (!lane_side_rst_n) begin
             serdes_word <= '0;
             phase_port <= '0;
         end else begin
@@ -148,8 +170,8 @@ module jte_lane_rx (
     // Count words and launch phase
     assign words_next = words + 16'd1;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_side_rst_n) begin
+        if (!lane_side_rst_n) begin
             words <= '0;
             words_gray <= '0;
             phase_gray <= '0;
@@ -203,8 +225,8 @@ module jte_lane_rx (
     end
 
     // Flag dropped words
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_side_rst_n) begin
+        if (!lane_side_rst_n) begin
             overflow_toggle <= 1'b0;
         end else if (write_enabled && buffer_full) begin
             overflow_toggle <= ~overflow_toggle;
@@ -250,11 +272,14 @@ module jte_lane_rx (
         .q     (phase_sync)
     );
 
+    // Keep the toggle's copy through a core reset
+    // The toggle clears only with the lane side, so its synchronizer and the last value seen clear
+    // on the lane reset alone, and a core reset leaves no difference to count.
     jte_sync #(
         .WIDTH (1)
     ) u_sync_overflow (
         .clk   (core_clk),
-        .rst_n (read_rst_n),
+        .rst_n (lane_up),
         .d     (overflow_toggle),
         .q     (overflow_sync)
     );
@@ -286,11 +311,17 @@ module jte_lane_rx (
             write_pointer <= '0;
             meas_words <= '0;
             meas_phase <= '0;
-            overflow_seen <= 1'b0;
         end else begin
             write_pointer <= wptr_binary;
             meas_words <= words_binary;
             meas_phase <= phase_binary;
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge lane_up) begin
+        if (!lane_up) begin
+            overflow_seen <= 1'b0;
+        end else begin
             overflow_seen <= overflow_sync;
         end
     end
@@ -487,7 +518,7 @@ module jte_lane_rx (
     // clears a pointer at once, but the far side is then held in reset, so those edges are left out.
     wptr_gray_step: assert property (@(posedge lane_clk) disable iff (!write_rst_n)
         $countones(wptr_gray ^ $past(wptr_gray)) <= 1);
-    words_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_rst_n)
+    words_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_side_rst_n)
         $countones(words_gray ^ $past(words_gray)) <= 1);
     rptr_gray_step: assert property (@(posedge core_clk) disable iff (!read_rst_n)
         restarting || $past(restarting) || $countones(rptr_gray ^ $past(rptr_gray)) <= 1);

@@ -30,11 +30,12 @@ module jte_rx_prbs (
     logic [3:0]  errored_words;
 
     // Predict from bits 28 and 31 back
+    // The O.150 pattern is the register's inverted output, so a right bit differs from the XOR.
     assign stream = {history, in_word};
 
     always_comb begin
         for (int j = 0; j < 32; j++) begin
-            error_next[j] = stream[j] ^ stream[j + 28] ^ stream[j + 31];
+            error_next[j] = ~(stream[j] ^ stream[j + 28] ^ stream[j + 31]);
         end
     end
 

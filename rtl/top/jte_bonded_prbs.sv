@@ -51,6 +51,7 @@ module jte_bonded_prbs (
     assign running = enable;
 
     // predict each bit from the bits 28 and 31 earlier
+    // The O.150 pattern is the register's inverted output, so a right bit differs from the XOR.
     assign extended = {history, block};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -69,7 +70,7 @@ module jte_bonded_prbs (
 
     always_comb begin
         for (int k = 0; k < 128; k++) begin
-            error_bits[k] = extended[k] ^ extended[k + 28] ^ extended[k + 31];
+            error_bits[k] = ~(extended[k] ^ extended[k + 28] ^ extended[k + 31]);
         end
     end
 

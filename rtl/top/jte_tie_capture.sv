@@ -49,6 +49,8 @@ module jte_tie_capture (
     logic [32:0]       lost_total;
 
     logic              writing;
+    logic [1:0]        full_next;
+    logic              fill_next;
     logic [1:0]        write_lane;
     logic [3:0]        written;
 
@@ -142,6 +144,22 @@ module jte_tie_capture (
         end
     end
 
+    // Decide the full flags and the buffer to fill
+    // The fill buffer moves with the flag that fills or frees a buffer, so it always names a free
+    // buffer while there is one, and stopped holds only while both are full.
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            if (writing && fill_buffer == 1'(b) && fill_index == 8'hFF) begin
+                full_next[b] = 1'b1;
+            end else if (release_buffer[b]) begin
+                full_next[b] = 1'b0;
+            end else begin
+                full_next[b] = full[b];
+            end
+        end
+        fill_next = (full_next[fill_buffer] && !full_next[~fill_buffer]) ? ~fill_buffer : fill_buffer;
+    end
+
     // write one entry per cycle into the buffer being filled
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,23 +174,12 @@ module jte_tie_capture (
             if (writing) begin
                 fill_index <= fill_index + 8'd1;
             end
-
-            for (int b = 0; b < 2; b++) begin
-                if (writing && fill_buffer == 1'(b) && fill_index == 8'hFF) begin
-                    full[b] <= 1'b1;
-                end else if (release_buffer[b]) begin
-                    full[b] <= 1'b0;
-                end
-            end
-
-            // move on to the other buffer once it is free
-            if (full[fill_buffer] && !full[~fill_buffer]) begin
-                fill_buffer <= ~fill_buffer;
-            end
+            full <= full_next;
+            fill_buffer <= fill_next;
         end
     end
 
-    assign stopped = full[fill_buffer];
+    assign stopped = &full;
     assign sram_wdata = {hold_index[write_lane], 6'd0, write_lane, hold_sample[write_lane]};
 
     // count entries and lost samples
