@@ -100,15 +100,25 @@ the same paths.
      - ``u_rx.restarting``, core_clk
      - ``u_rx.u_reset_from_core``, lane_clk
      - ``jte_reset_sync``
-     - bound and hold cut, "Restart resets between the sides"
+     - bound and hold cut, "Resets between the sides"
      - Assertion reaches the write side at once, with no lane clock needed.
        Release passes two lane flops.
-   * - restart from the lane
+   * - lane reset to the core side
      - ``u_lane_reset.stage2``, lane_clk
-     - ``u_rx.u_reset_from_lane``, core_clk
+     - ``u_rx.lane_up_stage1`` and ``lane_up_stage2``, core_clk
+     - two-flop synchronizer, cleared at once only while the core reset is
+       also low
+     - bound and hold cut, "Resets between the sides"
+     - Assertion and release both pass two core flops, so the read reset
+       asserts on a core edge (see "Reset-domain crossings").
+   * - lane reset to the lane side
+     - ``u_rx.lane_up_stage2``, core_clk
+     - ``u_rx.u_reset_to_lane``, lane_clk
      - ``jte_reset_sync``
-     - bound and hold cut, "Restart resets between the sides"
-     - As the restart from the core, in the other direction.
+     - bound and hold cut, "Resets between the sides"
+     - Assertion reaches the lane side at once, with no lane clock needed,
+       in the same instant as the read reset. Release passes two lane
+       flops.
    * - raw lane reset
      - ``lane_rst_n`` pin, asynchronous
      - ``u_lane_reset``, lane_clk
@@ -134,8 +144,9 @@ After the second flop each bus is converted to binary in one register, so a
 value is in use three receiving cycles after the launching edge.
 
 A reset changes a Gray bus in more than one bit at once. A lane reset clears
-the launch registers and, through the restart, every core-side synchronizer
-at the same moment, so no stale value is compared. When the core starts a
+the launch registers only when the read reset clears every core-side
+synchronizer, so the core never samples a cleared launch register and no
+stale value is compared. When the core starts a
 restart, ``wptr_gray`` jumps to zero while the core's synchronizer is still
 running. The core ignores that synchronizer for the eight cycles of its
 restart timer, which covers the jump.
@@ -143,11 +154,12 @@ restart timer, which covers the jump.
 Restart handshake
 -----------------
 
-The restart uses the two reset synchronizers as a handshake. The core holds
-the write side in reset through ``u_reset_from_core`` for as long as it
-restarts, and the lane's synchronized reset asserts the core's read reset
-through ``u_reset_from_lane``. Each entry into restart reaches the other
-domain at once, and each release passes two flops of the receiving clock.
+The restart uses the reset synchronizers as a handshake. The core holds the
+write side in reset through ``u_reset_from_core`` for as long as it
+restarts. The lane's synchronized reset passes ``lane_up_stage1`` and
+``lane_up_stage2`` on ``core_clk``, which assert the core's read reset on a
+core edge and clear the lane side through ``u_reset_to_lane`` at the same
+moment. Each release passes two flops of the receiving clock.
 The restart ends only after the core has seen the word counter move, so both
 clocks are known to run. In test mode both synchronizers pass their input
 straight through. The sequence is given in the specification, under
@@ -245,6 +257,88 @@ of either side is given in the specification, under "Handshake across
 resets".
 
 
+Reset-domain crossings
+======================
+
+A register that samples a register of another reset on the same clock sees
+that register clear at the moment its reset asserts. If the assertion falls
+at any point of the clock cycle, one edge can take some bits cleared and
+others not, or go metastable. Every such pair is therefore safe in one of two
+ways: the source's reset also clears the receiver, or it asserts on an edge of
+the receiver's clock and keeps its recovery and removal checks.
+
+Each lane's receive path has these resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 38 32
+
+   * - Reset
+     - Clock
+     - Registers
+     - Asserted by
+   * - core reset (``u_core_reset``)
+     - core_clk
+     - framer, descrambler, lane checker, aligned outputs, register block,
+       TIE, bands and every other core register of the lane
+     - ``core_rst_n``, at once
+   * - read reset (``read_rst_n``)
+     - core_clk
+     - restart state, read pointer, core-side synchronizers, stop detector,
+       measurement outputs, SRAM output register, ``dsk_spare``
+     - the core reset at once, or ``lane_up_stage2`` on a core edge
+   * - overflow copy (``lane_up``)
+     - core_clk
+     - ``u_sync_overflow`` and ``overflow_seen``
+     - ``lane_up_stage2`` on a core edge, or at once with the core reset
+       and the lane reset both low
+   * - lane side (``u_reset_to_lane``)
+     - lane_clk
+     - SerDes port registers, word counter, ``words_gray``, ``phase_gray``,
+       overflow toggle
+     - ``lane_up_stage2``, at once
+   * - write reset (``write_rst_n``)
+     - lane_clk
+     - write pointer, ``wptr_gray``, ``u_sync_rptr``, the lane's view of the
+       read pointer
+     - the lane-side reset, or ``u_reset_from_core`` at once
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Source
+     - Receivers
+     - Why it is safe
+   * - read reset and overflow copy
+     - core-reset registers: TIE input stage, register block events and
+       read data, framer, lane checker and aligned outputs in the lane,
+       deskew and bonded checker in the top
+     - The lane reset asserts them from ``lane_up_stage2`` on a core edge,
+       timed by recovery and removal checks, so the next edge sees them
+       wholly cleared. The core reset clears the receivers too.
+   * - core reset
+     - read reset and overflow copy
+     - Both contain the core reset, except the overflow copy, which the core
+       reset alone leaves running with its source.
+   * - lane side, write reset
+     - core side
+     - These are clock-domain crossings, listed above. The lane side clears
+       only in the instant that the read reset clears every core-side
+       synchronizer.
+   * - write reset
+     - overflow toggle, on the lane-side reset
+     - At a restart the write side clears at any point of a lane cycle. If a
+       word is being dropped then, the toggle either counts it or not, and
+       either is right. A metastable toggle feeds only itself and its
+       synchronizer.
+   * - lane-side reset
+     - write reset registers
+     - The write reset contains the lane-side reset, so both clear.
+
+The top's registers are on the core reset or the ring reset. The ring and
+the core cross only through the handshake above, on different clocks.
+
 Bounds and spread
 =================
 
@@ -322,6 +416,8 @@ No stale pointer compared after a restart    bench runs of each reset alone in m
 Handshake across resets                      bench runs of a ring reset and a core reset in
                                              mid-access, and of an access in the first
                                              cycle after each reset ends
+Lane reset reaches the read side only on a   bench assertion on each lane's read reset,
+core edge                                    active in every bench run
 No chain ends on a synchronizer              sign-off crossing check after layout
 ============================================ ===============================================
 

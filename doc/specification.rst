@@ -87,7 +87,10 @@ Resets
 
 Each domain has its own active-low reset with asynchronous assertion and
 synchronous release: ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and
-``ring_rst_n``. The top passes the raw ``core_rst_n`` and ``lane_rst_nN`` to
+``ring_rst_n``. Inside a lane the lane reset reaches the core-clock side of the
+receive path through a two-flop synchronizer, so it asserts there on a core
+edge, and reaches the lane side of the receive path only after that (see
+"Restart"). The top passes the raw ``core_rst_n`` and ``lane_rst_nN`` to
 each partition, and every level synchronizes the resets of its own domains
 with ``jte_reset_sync``. Logic leaves reset on the second clock edge after the
 raw reset rises. The top and a lane may therefore leave core reset one cycle
@@ -299,15 +302,16 @@ after reset.
 PRBS-31 and bonded striping
 ---------------------------
 
-The test pattern is PRBS-31 as in ITU-T O.150 (x\ :sup:`31` + x\ :sup:`28` +
-1, not inverted), carried in payload words only. It continues across the
+The test pattern is the 2\ :sup:`31` - 1 pattern of ITU-T O.150: the inverted
+output of a register with x\ :sup:`31` + x\ :sup:`28` + 1, whose longest run
+of zeros is 31. It is carried in payload words only. It continues across the
 overhead and FEC words and across frames, so the checker advances on payload
 words alone.
 
 The lane checker takes the descrambled payload words while the lane is in
 frame, its enable bit is 1 and the lane is not bonded. With b(n) the payload
 bits in order, bit 31 of each word first, b(n) is an error bit when b(n) XOR
-b(n-28) XOR b(n-31) = 1. The 31-bit history is always loaded from received
+b(n-28) XOR b(n-31) = 0. The 31-bit history is always loaded from received
 bits, so one line error gives three error bits. Lock is set after 64
 consecutive payload words without an error bit and cleared after 8
 consecutive payload words that each hold an error bit. It is also cleared at
@@ -335,23 +339,30 @@ core reset, a stop, a software restart, and words that arrive again after a
 stop. Both pointers go to zero and stay there until both domains have left
 the restart, so no pointer value from before the restart is ever compared.
 
-The restart is built from two reset synchronizers used as a handshake.
+The restart is built from reset synchronizers used as a handshake.
 
 ============== ================================================ ==================================
 Reset          Clears                                           Asserted by
 ============== ================================================ ==================================
-write reset    write pointer and its Gray code, the read        the lane reset, or the core side
-(lane)         pointer synchronizer and the lane's view of the  while it restarts, through a reset
-               read pointer                                     synchronizer on ``lane_clk``
+lane-side      the SerDes port registers, the word counter,     the lane reset once the core side
+reset (lane)   ``words_gray``, ``phase_gray`` and the overflow  has taken it, through a reset
+               toggle                                           synchronizer on ``lane_clk``
+write reset    write pointer and its Gray code, the read        the lane-side reset, or the core
+(lane)         pointer synchronizer and the lane's view of the  side while it restarts, through a
+               read pointer                                     reset synchronizer on ``lane_clk``
 read reset     the restarting flag (to 1), read pointer and     the core reset, or the lane reset
-(core)         its Gray code, every core-side synchronizer,     through a reset synchronizer on
-               the stop detector and the measurement outputs    ``core_clk``
+(core)         its Gray code, every core-side synchronizer but  on the second core edge after it
+               the overflow one, the stop detector and the      falls, through a two-flop
+               measurement outputs                              synchronizer on ``core_clk``
 ============== ================================================ ==================================
 
-Each entry into restart reaches the other domain asynchronously, with no
-clock needed there, and each release passes two flops of the receiving clock.
-In test mode both synchronizers pass their input straight through, and the
-core no longer holds the write side in reset.
+The lane reset enters the core side on a core edge, so every core register
+that only the core reset clears sees the read side either before its reset or
+wholly cleared. Each entry into restart from the core side reaches the lane
+side asynchronously, with no lane clock needed, and each release passes two
+flops of the receiving clock. In test mode every one of these synchronizers
+passes its input straight through, and the core no longer holds the write
+side in reset.
 
 The core side's restarting flag is set by the read reset, by a software
 restart or by a stop. While it is set, a 3-bit timer counts core cycles and
@@ -371,11 +382,16 @@ the first two of those cycles. Counters and control bits keep their values.
 
 The causes differ only in how the restart starts.
 
-* Lane reset. The write side clears at once and the read reset is asserted at
-  once. The read reset is released on the second core edge after the lane
-  reset rises, and the word counter runs from the first lane edge.
+* Lane reset. The read reset asserts on the second core edge after the lane
+  reset falls, or at once while the core reset is also low. The lane side,
+  with the word counter, the phase and the overflow toggle, and the write side
+  clear when the read reset asserts, with no lane clock needed. The read reset
+  is released on the second core edge after the lane reset rises, and the word
+  counter steps again from the third lane edge after that.
 * Core reset. The read reset asserts with the core reset and holds the write
-  side in reset at once. The word counter and phase keep running.
+  side in reset at once. The word counter and phase keep running, and the
+  overflow toggle and its synchronized copy keep their values, so the core
+  counts no dropped word from before the reset.
 * Stop and software restart. The restarting flag is set on the next edge and
   the write side is reset without a lane clock. Words still in the buffer are
   discarded.
@@ -529,7 +545,8 @@ the last 65,536 running cycles, so the lane clock is that count x 137.5 MHz /
 On ``meas_restart`` the client phase is seeded afresh, the ideal phase is set
 equal to it and the increment is kept. The bands are cleared and settle again.
 While ``meas_run`` is 0, TIE and the bands are frozen and ignore
-``meas_phase`` and ``meas_words``, because a reset clears them at once.
+``meas_phase`` and ``meas_words``. The read reset clears all four on one core
+edge.
 
 Band engine
 -----------

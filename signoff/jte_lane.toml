@@ -75,7 +75,7 @@ reason = "toggle that changes once per dropped word"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "lane_rst_n", "u_rx.restarting", "u_lane_reset.stage2"]
+from = ["core_rst_n", "lane_rst_n", "u_rx.restarting", "u_rx.lane_up_stage2", "u_lane_reset.stage2"]
 modes = ["func"]
 reason = "raw resets and restart requests, released through a reset synchronizer in each domain"
 

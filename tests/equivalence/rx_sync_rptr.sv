@@ -44,7 +44,7 @@
     // reset, and the pointer is zero by the time the reset synchronizer lets the write side go.
     // compared below: u_sync_rptr.stage1
     always @* begin
-        if (in_lane_rst_n && gold_u_reset_from_core_stage2) begin
+        if (gold_u_reset_to_lane_stage2 && gold_u_reset_from_core_stage2) begin
             assert (gold_u_sync_rptr_stage1 == gate_u_sync_rptr_stage1);
         end
     end
@@ -55,6 +55,16 @@
     always @* begin
         assert (gold_rptr_gray == (gold_rptr ^ (gold_rptr >> 1)));
         assert (gold_u_reset_from_core_stage1 || !gold_u_reset_from_core_stage2);
+        assert (gold_u_reset_to_lane_stage1 || !gold_u_reset_to_lane_stage2);
+        if (!gold_lane_up_stage2) begin
+            assert (gold_restarting && !gold_u_reset_to_lane_stage1 && !gold_u_reset_to_lane_stage2);
+            assert (!gold_u_reset_from_core_stage1 && !gold_u_reset_from_core_stage2);
+        end
+        if (!gold_u_reset_to_lane_stage2) begin
+            assert (gold_restarting && !gold_u_reset_from_core_stage2);
+            assert (gold_words_gray == 16'd0 && gold_u_sync_words_stage1 == 16'd0);
+            assert (gold_u_sync_words_stage2 == 16'd0 && gold_words_previous == 16'd0);
+        end
     end
 
     // Clear the write pointer crossing during a restart
