@@ -232,7 +232,7 @@ signal to or from a lane beside that lane's pins.
      - out
      - 1
      - north
-     - ``dsk_word`` is a payload word.
+     - High for one cycle with each payload word on ``dsk_word``.
    * - ``res_valid``
      - out
      - 1
@@ -340,9 +340,11 @@ Deskew ports
 ``dsk_bonded`` is a level from BOND_CONTROL bit 0. In bonded mode a lane reads
 its buffer only on ``dsk_advance``. An advance that is high at the lane port in
 cycle A makes the SRAM read in cycle A + 1, and the word appears on
-``dsk_word`` with its position on ``dsk_pos`` in cycle A + 8. ``dsk_spare``,
+``dsk_word`` with its position on ``dsk_pos`` in cycle A + 9, counted as on the
+register bus. ``dsk_spare``,
 ``dsk_stopped`` and ``dsk_framed`` are registered levels. ``dsk_word`` and
-``dsk_pos`` hold their values between words.
+``dsk_pos`` hold their values between words, and ``dsk_word_valid`` is high
+for one cycle with each payload word.
 
 Results and TIE samples
 -----------------------
@@ -386,7 +388,8 @@ status   [3:0]   0                                 0 ok, 1 core in reset, 2 bad 
                                                    4 no answer from the lane
 ======== ======= ================================= ================================================
 
-The kind gives the length of the packet.
+The kind gives the length of the packet, so packets may follow each other
+with no idle word between them.
 
 ============== ===== ===========================================================
 Packet         Words Contents
@@ -723,7 +726,8 @@ exists, at 0x030 to 0x039, 0x03C and 0x03D.
      - RW
      - [4:0] LOOP_SHIFT
      - 11
-     - Loop shift S, values above 16 act as 16.
+     - Loop shift S, values above 16 act as 16. Use 6 to 16, since below 6
+       the loop does not settle.
    * -
      -
      - RW
@@ -887,13 +891,14 @@ The lane-local addresses 0x080 to 0x088 belong to the stimulus. Addresses
      - [3] waiting
      - RO
      - 0
-     - A computed Cn waits for a credit.
+     - 1 from step cycle 25 until the cycle that sends the Cn, so for at
+       least one cycle with every Cn, also with credits free.
    * -
      -
      - [4] running
      - RO
      - 0
-     - A frame step is being computed.
+     - 1 in step cycles 1 to 24, while a frame step is computed.
    * - 0x086
      - STIM_LAST_CN
      - [15:0]
@@ -924,13 +929,14 @@ Two requests at the ring node
 The node serves one request at a time. It is busy from the header of a
 served request until the edge that drives the last word of its reply, and
 while it holds or sends a busy reply. The outcome of a request for this node
-is decided by the cycle in which its header arrives.
+is decided in the cycle in which its header is in the input register, the
+cycle after the header is on ``ring_in_data``.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Node when the header arrives
+   * - Node when the header is in the input register
      - Outcome
    * - Idle, including the cycle in which the last word of a reply is driven
      - Served.

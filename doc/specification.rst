@@ -224,21 +224,24 @@ when the lane is not restarting, the fill is not 0, and either the lane is
 independent or the registered ``dsk_advance`` is 1. An independent lane
 therefore drains one word per cycle whenever one is present.
 
-In bonded mode the timing from an advance to the output is fixed.
+In bonded mode the timing from an advance to the output is fixed. Cycles are
+counted as on the register bus: cycle A is the cycle in which ``dsk_advance``
+is high at the port.
 
 ============================================== ========
-Event                                          Edge
+Event                                          Cycle
 ============================================== ========
-``dsk_advance`` high at the port, registered   A
-SRAM read, read pointer advances               A + 1
-word in the register at the SRAM output        A + 2
-the word on ``dsk_word`` and ``dsk_pos``       A + 8
+``dsk_advance`` high at the port               A
+advance registered, SRAM read issued           A + 1
+word in the register at the SRAM output        A + 3
+the word on ``dsk_word`` and ``dsk_pos``       A + 9
 ============================================== ========
 
-Each word read pushes exactly one aligned word to the ports at A + 8. The
-aligner forms an aligned word from the word in which it starts and the next,
-and searches the FAS across three words, so the word that leaves at A + 8 is
-the one that starts in the word read two reads earlier. The pipeline never
+The read pointer advances on the edge that ends cycle A + 1. Each word read
+pushes exactly one aligned word to the ports in cycle A + 9. The aligner forms
+an aligned word from the word in which it starts and the next, and searches
+the FAS across three words, so the word that leaves in cycle A + 9 is the one
+that starts in the word read two reads earlier. The pipeline never
 stalls, so lanes that receive the same advances keep the same distance in
 ``dsk_pos``.
 
@@ -311,12 +314,16 @@ words alone.
 The lane checker takes the descrambled payload words while the lane is in
 frame, its enable bit is 1 and the lane is not bonded. With b(n) the payload
 bits in order, bit 31 of each word first, b(n) is an error bit when b(n) XOR
-b(n-28) XOR b(n-31) = 0. The 31-bit history is always loaded from received
-bits, so one line error gives three error bits. Lock is set after 64
+b(n-28) XOR b(n-31) = 0. The 31-bit history loads from every payload word that
+leaves the descrambler, also while the checker is off, so one line error
+gives three error bits. Lock is set after 64
 consecutive payload words without an error bit and cleared after 8
 consecutive payload words that each hold an error bit. It is also cleared at
 once when the checker is off, the lane leaves frame or the lane restarts. The
-error bits of a word are counted only when lock was 1 before that word.
+error bits of a word are counted only when lock was 1 before that word. The
+error bits of a word that is on ``dsk_word`` in the cycle before a restart
+starts, or later, are not counted. Those of words that are in the checker
+when it is switched off may still be counted.
 
 In bonded mode the four lanes carry one client, and the top checks it. For
 each payload position p the client continues with the words lane 0 [p],
@@ -327,16 +334,16 @@ Aligned output
 
 ``dsk_framed`` is 1 in the in-frame state. For every aligned word in frame the
 lane shows the word on ``dsk_word``, descrambled when enabled, and its position
-on ``dsk_pos``. ``dsk_word_valid`` is 1 when the position is payload. Both hold
-their last values between words. Out of frame, ``dsk_framed``,
+on ``dsk_pos``. ``dsk_word`` and ``dsk_pos`` hold their last values between
+words, and ``dsk_word_valid`` is high for one cycle with each payload word. Out of frame, ``dsk_framed``,
 ``dsk_word_valid`` and ``dsk_pos`` are 0.
 
 Restart
 -------
 
 A restart empties the buffer on both sides. Its causes are a lane reset, a
-core reset, a stop, a software restart, and words that arrive again after a
-stop. Both pointers go to zero and stay there until both domains have left
+core reset, a stop and a software restart. A stop starts one restart, which
+completes when words arrive again. Both pointers go to zero and stay there until both domains have left
 the restart, so no pointer value from before the restart is ever compared.
 
 The restart is built from reset synchronizers used as a handshake.
@@ -410,9 +417,9 @@ stopped. When the synchronized word counter has not changed for 8 consecutive
 core cycles, ``dsk_stopped`` rises and a restart begins on the next edge. A
 running lane changes the counter at least every second core cycle, so eight
 cycles leave a wide margin at the lowest lane rate. ``dsk_stopped`` falls one
-edge after the counter changes again, and the lane then restarts exactly as
-after a lane reset, with the buffer, the alignment and the measurement
-started afresh.
+edge after the counter changes again, and the restart that the stop began
+then completes as after a lane reset, with the buffer, the alignment and the
+measurement started afresh.
 
 ``dsk_stopped`` is 0 while the read reset is asserted, so a lane reset is not
 reported as a stop. A lane clock that never runs after its reset cannot
