@@ -62,6 +62,29 @@ proc layout_state {block} {
 # inv_1 driving 0.337 pF (limit 0.300 pF) over 500 um to a buf_2, reporting
 # the net repaired but changing nothing. Each driver that still misses gets
 # a buf_8 beside it that takes all its loads, as at global route.
+# Guides that repair_antennas marks congested
+# It routes the repaired net again globally and marks its guides congested
+# where the ECO's tiles are still full (lane, wander table inputs), and the
+# detailed router then stops at once (DRT-0352). Each such guide is made
+# again unmarked, as the first detailed route of the round took them.
+proc unmark_congested_guides {} {
+    set marked {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend marked $guide
+            }
+        }
+    }
+    foreach guide $marked {
+        set copy [odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsJumper [$guide isJumper]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        odb::dbGuide_destroy $guide
+    }
+    return [llength $marked]
+}
+
 proc violating_drivers {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -222,6 +245,7 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
         }
         detailed_placement
         global_connect
+        puts "eco: [unmark_congested_guides] congested guides marked plain"
         detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
     }
     set markers 0
