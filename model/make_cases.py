@@ -106,7 +106,7 @@ def error_cases():
 def otu_cases():
     prbs = otu.Prbs31(0x7FFFFFFF)
     frame = otu.frame(0, prbs.word)
-    write_hex("otu_frame.hex", frame, 8, "scrambled lane frame 0 with PRBS-31 from all ones")
+    write_hex("otu_frame.hex", frame, 8, "scrambled lane frame 0 with the O.150 PRBS-31, its register started at all ones")
 
 
 # Sinusoidal jitter of each workload lane: amplitude in steps, cycle in words

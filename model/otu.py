@@ -15,7 +15,10 @@ def is_payload(position):
 
 
 class Prbs31:
-    """PRBS-31 of x^31 + x^28 + 1, each bit the XOR of the bits 28 and 31 before it."""
+    """PRBS-31 of ITU-T O.150: the register of x^31 + x^28 + 1, sent inverted.
+
+    The seed is the register's state and not the output, so all ones is a valid seed.
+    """
 
     def __init__(self, seed=0x7FFFFFFF):
         self.history = seed & 0x7FFFFFFF
@@ -25,7 +28,7 @@ class Prbs31:
     def bit(self):
         value = ((self.history >> 27) ^ (self.history >> 30)) & 1
         self.history = ((self.history << 1) | value) & 0x7FFFFFFF
-        return value
+        return value ^ 1
 
     def word(self):
         value = 0
@@ -35,7 +38,7 @@ class Prbs31:
 
 
 class Prbs31Checker:
-    """Self-synchronizing checker: predicts each bit from the received bits 28 and 31 earlier."""
+    """Self-synchronizing checker: predicts each bit as the inverted XOR of the received bits 28 and 31 earlier."""
 
     def __init__(self):
         self.history = 0
@@ -46,7 +49,7 @@ class Prbs31Checker:
         for index in range(31, -1, -1):
             bit = (value >> index) & 1
             if self.seen >= 31:
-                predicted = ((self.history >> 27) ^ (self.history >> 30)) & 1
+                predicted = ((self.history >> 27) ^ (self.history >> 30) ^ 1) & 1
                 self.errors += predicted ^ bit
             self.history = ((self.history << 1) | bit) & 0x7FFFFFFF
             self.seen += 1

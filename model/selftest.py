@@ -26,6 +26,24 @@ def check(condition, what):
         print("FAIL  %s" % what)
 
 
+# the pattern is the inverted register output: every bit XOR the bits 28 and 31 before it is 1
+prbs = otu.Prbs31(0x7FFFFFFF)
+bits = []
+for _ in range(200):
+    word = prbs.word()
+    bits += [(word >> index) & 1 for index in range(31, -1, -1)]
+check(all(bits[n] ^ bits[n - 28] ^ bits[n - 31] == 1 for n in range(31, len(bits))), "PRBS-31 is sent inverted, as ITU-T O.150 gives it")
+
+# the checker passes that pattern and fails every bit of its complement
+checker = otu.Prbs31Checker()
+inverse = otu.Prbs31Checker()
+for index in range(0, len(bits), 32):
+    word = int("".join(str(bit) for bit in bits[index:index + 32]), 2)
+    checker.word(word)
+    inverse.word(word ^ otu.MASK32)
+check(checker.errors == 0 and inverse.errors == len(bits) - 31,
+      "checker passes the O.150 pattern and flags all %d checked bits of the plain register output (%d)" % (len(bits) - 31, inverse.errors))
+
 # receive three scrambled frames at several bit offsets
 prbs = otu.Prbs31(0x12345678)
 stream = []
