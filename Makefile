@@ -160,3 +160,31 @@ capture-wrap:
 		> $(LONG_BENCH)/build.log 2>&1
 	$(LONG_BENCH)/bench +test=capture_wrap +period_ns=7.272 | tee $(LONG_BENCH)/capture_wrap.log
 	@grep -qx "BENCH PASS" $(LONG_BENCH)/capture_wrap.log && ! grep -q "BENCH FAIL" $(LONG_BENCH)/capture_wrap.log
+
+# Testbench with its probes inside the RTL, outside CI
+# The probes name RTL signals, which no netlist has and which sign-off's bench must not
+# reach, so only this build defines JTE_RTL_PROBES. The optimiser is off for the C++, since
+# the bench's long run processes take many minutes to compile otherwise and every run here
+# lasts a few seconds. PROBE_RTL can point at another copy of the RTL tree.
+PROBE_BENCH ?= build/probe_bench
+PROBE_RTL ?= .
+PROBE_RUNS := resets capture bond_restart
+.PHONY: bench-probes
+bench-probes:
+	@mkdir -p $(PROBE_BENCH)
+	@echo "bench-probes: building the bench on $(PROBE_RTL)/rtl with its RTL probes"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+		--Mdir $(PROBE_BENCH) --top-module jte_tb -o bench -DFUNCTIONAL -DJTE_RTL_PROBES -Itb \
+		$(SRAM_MODELS) tests/scan/sg13g2_slgcp_1.v $(addprefix $(PROBE_RTL)/,$(RTL_jte_top)) tb/jte_tb.sv \
+		> $(PROBE_BENCH)/build.log 2>&1
+	@status=0; for run in $(PROBE_RUNS); do \
+	    $(PROBE_BENCH)/bench +test=$$run +period_ns=7.272 > $(PROBE_BENCH)/$$run.log 2>&1 || true; \
+	    grep -h "checked against" $(PROBE_BENCH)/$$run.log; \
+	    if grep -qx "BENCH PASS" $(PROBE_BENCH)/$$run.log && ! grep -q "BENCH FAIL" $(PROBE_BENCH)/$$run.log; then \
+	        echo "bench-probes: $$run passed"; \
+	    else \
+	        grep -h "^error:" $(PROBE_BENCH)/$$run.log | head -n 5; \
+	        echo "bench-probes: $$run failed, see $(PROBE_BENCH)/$$run.log"; status=1; \
+	    fi; \
+	done; exit $$status
