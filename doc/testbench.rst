@@ -27,24 +27,31 @@ workload        Four independent jittered lanes with every band, the stimulus an
                 ring traffic, the band results against the model's envelope, and
                 the throughput figure ``lane_gbps``.
 bonded_plus     Bonded deskew at 64 words of skew with the client at +100 ppm, a
-                lane that starts late, and one injected error.
+                lane that starts late, and one injected error. A slow lane then
+                makes the others drop words, and a core reset alone must clear
+                every RX_OVERFLOWS count.
 bonded_minus    Bonded deskew at -100 ppm with a lane clock stopped, without a
                 reset, during lockstep advances.
-resets          Each reset alone in mid-traffic, with an access in the first cycle
-                after each.
+resets          PRBS lock on clean lines, then each reset alone in mid-traffic, with
+                an access in the first cycle after each, and lane resets between
+                rising ``core_clk`` edges.
 ring            Ring protocol, the register map, busy and dropped requests, and
                 ring and core resets in mid-access.
 mapper          Mapper back-pressure, stimulus gating with a Cn pending, and table
                 accesses that meet frame steps.
 capture         TIE capture into both buffers while the ring reads the other, a
-                forced overrun, and band results against the captured TIE.
+                forced overrun, band results against the captured TIE, and
+                CAPTURE_STATUS read back to back through changes of buffer.
 tie             Clean clients at +100 and -100 ppm through the phase wrap,
                 acquisition, the frequency loop and band gating.
 limits          Band arithmetic at its rounding and saturation edges, the mask
                 queue, and TIE and acquisition limits.
 reset_race      A core reset at fine steps before the last word of a write: a
                 write answered with status 1 must not land, one answered ok must.
+bond_restart    A lane reset 42 to 46 core cycles after bonding is switched on,
+                each followed by a clean lock with new leads.
 =============== ===================================================================
+
 
 SerDes phase
 ============
@@ -59,6 +66,140 @@ An assertion (``serdes_phase_gray``) checks every rising edge of each lane
 clock: ``serdesN_phase`` may change in one bit at most since the previous
 edge, and its binary value by one step at most, modulo 128. Each run prints
 the number of edges it checked.
+
+
+Line pattern
+============
+
+Every payload word carries PRBS-31 as ITU-T O.150 defines it, which is the
+output of the x\ :sup:`31` + x\ :sup:`28` + 1 register inverted, so each bit
+XOR the bits 28 and 31 before it is 1. The pattern runs on across overhead,
+FEC and frames, bit 31 of each word first. The line source and the reference
+model keep the register's own state, and the seeds are register states, so a
+seed of all ones is valid. The workload run compares the source's first frame
+word by word with the model's frame in tests/cases, and the model's selftest
+checks that the plain register output fails every checked bit.
+
+
+Receive and capture checks
+==========================
+
+The following checks cover the PRBS polarity, the overflow count across a
+core reset, lane resets between core edges and the capture status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Sequence
+     - Expected
+   * - resets
+     - Clean lines, RX_CONTROL at its reset value of 3. Each lane frames and
+       runs 4,000 core cycles. One bit of a lane 0 payload word is then
+       flipped on the line.
+     - RX_STATUS bit 3 (PRBS lock) set and RX_PRBS_ERRORS 0 on every lane.
+       After the flip, lane 0 counts the model's 3 error bits and keeps lock.
+   * - bonded_plus, bonded_minus
+     - Client at +100 or -100 ppm, lanes skewed by 0 to 64 words,
+       BOND_CONTROL = 3. The client runs 20,000 core cycles after lock.
+     - PRBS_STATUS 0x3 and PRBS_ERRORS 0.
+   * - bonded_plus
+     - Lane 3 at 77.76 MHz and the others at 83.68 MHz, so lanes 0 to 2 fill
+       and drop words. BOND_CONTROL is cleared, the counts are read twice
+       2,000 cycles apart, and bonding is repeated until one of lanes 0 to 2
+       holds an odd count. The core is then reset alone for ten cycles.
+     - The counts hold once the reads run free. Every RX_OVERFLOWS reads 0 in
+       the first access that the ring serves after the release and again 400
+       cycles later.
+   * - resets
+     - Each lane reset seven times, 1/8 to 7/8 of a core period after a
+       rising ``core_clk`` edge, 300 cycles apart. Capture of all lanes for
+       six sample periods afterwards.
+     - RX_RESTARTS up by 7, RX_FRAME_LOSSES unchanged, the lanes frame again
+       with TIE_STATUS 0x5, and each lane gives at least 4 TIE samples of 0.
+   * - capture
+     - CAPTURE_CONTROL = 0x3 with four lanes. CAPTURE_STATUS is read back to
+       back, and each full buffer is released as soon as its flag is read,
+       through three changes of buffer. Buffer 0 is then kept until capture
+       stops, held stopped for four sample periods, and released.
+     - On every read, bit 3 only with bits 1:0 = 11, and bit 2 never names a
+       full buffer while the other is free. No overrun while every buffer is
+       released at once, some while stopped, five changes of buffer in all.
+
+A ring read samples CAPTURE_STATUS in one cycle out of more than a hundred,
+so the read check rarely meets the single cycle of a change of buffer. The
+RTL probes below check the same rule in every cycle.
+
+
+RTL probes
+==========
+
+Two checks need signals inside the RTL. Sign-off's bench must not reach into
+the design, and a netlist does not have these names, so the checks sit in
+tb/jte_tb_probes.svh and are built only when ``JTE_RTL_PROBES`` is defined.
+Sign-off never defines it, and its RTL and gate-level runs leave the probes
+out. You build and run them on the RTL with::
+
+    make bench-probes
+
+The target builds the bench with Verilator and runs ``resets``, ``capture``
+and ``bond_restart``, which hold every lane reset of the bench. It takes
+about a minute and a half. ``PROBE_RTL`` can point at another checkout whose
+rtl/ folder is used, and ``PROBE_BENCH`` sets where it writes (default
+build/probe_bench). Each run prints how often each probe was checked.
+
+======================= ===========================================================
+Probe                   Rule
+======================= ===========================================================
+read_reset_on_core_edge While ``core_rst_n`` is high, ``u_rx.read_rst_n`` of each lane
+                        falls only in the time step of a rising ``core_clk`` edge. A
+                        lane reset must reach the read side through a register, so
+                        that no core register samples a half-cleared value.
+capture_status_rule     In every core cycle out of core reset, ``capture_stopped``
+                        equals both full flags, and ``capture_full`` has no bit set
+                        for ``capture_fill_buffer`` unless both are set.
+======================= ===========================================================
+
+The half-cleared value itself cannot show in a zero-delay simulation, so the
+first probe checks the time of the reset edge instead.
+
+Runs on the earlier RTL
+-----------------------
+
+The RTL at 59f982b checked the plain register output as PRBS-31, counted a
+dropped word again after a core reset, cleared the read side as soon as a
+lane reset fell, and showed a stop for one cycle at each change of buffer.
+The bench and the probes fail on it. You can repeat this with::
+
+    git worktree add /tmp/rtl_old 59f982b
+    make bench-probes PROBE_RTL=/tmp/rtl_old PROBE_BENCH=/tmp/probe_old
+    git checkout 59f982b -- rtl
+    signoff run signoff/jte_top.toml --only design,bench --out /tmp/bench_old
+    git checkout HEAD -- rtl
+
+Sign-off's bench fails ``workload``, ``bonded_plus``, ``bonded_minus``,
+``resets`` and ``tie`` and passes the other runs. The new checks give these
+lines.
+
+=============== ====================================================================================
+Check           Lines on the RTL at 59f982b
+=============== ====================================================================================
+lane PRBS       ``lane 0 RX_STATUS 00000301 4,000 cycles after framing on a clean O.150 line:
+                expected framed, PRBS locked``, the same for every lane, and ``lane 0
+                RX_PRBS_ERRORS after one flipped line bit (1003) reads 00000000, expected
+                00000003``, since a lane that never locks counts no error
+bonded PRBS     ``PRBS_STATUS (0008) reads 00000001, expected 00000003`` and ``PRBS_ERRORS
+                (0009) reads 00167e80, expected 00000000`` (1,474,176 error bits)
+overflows       ``lane 1 RX_OVERFLOWS reads 0000000000000001 with status 0 68 core cycles after
+                a core reset alone, expected 0``, and the same count 400 cycles later
+lane resets     passes the register checks. The probe fails at every one of the 32 lane resets
+                of the run, for example ``lane 0 read-side reset fell at 290111000, 5.318 ns
+                after the last rising core_clk edge, with core_rst_n high``
+capture status  passes the 997 reads. The probe fails at every change of buffer and at the
+                release of a stopped capture, for example ``capture at 71226000: full 01,
+                filling buffer 0, stopped 1``
+=============== ====================================================================================
 
 
 Register bus unit test
