@@ -59,7 +59,7 @@ CI_FUNCTION := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)
 
 # Each part runs under make -k, so one failure still lets the others report.
 .PHONY: ci-function ci-lane ci-top ci-cases cases unit-tests
-ci: ci-cases unit-tests ci-function ci-lane ci-top
+ci: ci-cases unit-tests bench-probes ci-function ci-lane ci-top
 	@echo "ci: passed"
 
 ci-function:
@@ -161,7 +161,7 @@ capture-wrap:
 	$(LONG_BENCH)/bench +test=capture_wrap +period_ns=7.272 | tee $(LONG_BENCH)/capture_wrap.log
 	@grep -qx "BENCH PASS" $(LONG_BENCH)/capture_wrap.log && ! grep -q "BENCH FAIL" $(LONG_BENCH)/capture_wrap.log
 
-# Testbench with its probes inside the RTL, outside CI
+# Testbench with its probes inside the RTL
 # The probes name RTL signals, which no netlist has and which sign-off's bench must not
 # reach, so only this build defines JTE_RTL_PROBES. The optimiser is off for the C++, since
 # the bench's long run processes take many minutes to compile otherwise and every run here

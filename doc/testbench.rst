@@ -145,7 +145,7 @@ out. You build and run them on the RTL with::
 
 The target builds the bench with Verilator and runs ``resets``, ``capture``
 and ``bond_restart``, which hold every lane reset of the bench. It takes
-about a minute and a half. ``PROBE_RTL`` can point at another checkout whose
+about a minute and a half and is part of ``make ci``. ``PROBE_RTL`` can point at another checkout whose
 rtl/ folder is used, and ``PROBE_BENCH`` sets where it writes (default
 build/probe_bench). Each run prints how often each probe was checked.
 
