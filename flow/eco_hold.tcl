@@ -57,6 +57,19 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
     set pin [get_property $path endpoint]
     lappend misses [get_full_name $pin]
 }
+# Lane pins at the top are taken below the repair margin as well, since the
+# lane's views read hold at its pins more optimistically than the flat
+# netlist: top run 19 read +0.001 ns at u_lane3/scan_in[0] on the views and
+# -0.020 ns (func) and -0.028 ns (shift) at the register behind it in the
+# flat check.
+if {$design eq "jte_top"} {
+    foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
+        set pin_name [get_full_name [get_property $path endpoint]]
+        if {[string match u_lane*/* $pin_name]} {
+            lappend misses $pin_name
+        }
+    }
+}
 set misses [lsort -unique $misses]
 set held {}
 foreach inst [$block getInsts] {
