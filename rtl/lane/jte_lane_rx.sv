@@ -516,11 +516,31 @@ module jte_lane_rx (
     // Check the Gray launch registers
     // Each bus may move by one bit per edge only while the other side can look at it. A restart
     // clears a pointer at once, but the far side is then held in reset, so those edges are left out.
+    // Simulation may start the registers at random, and a derived reset that starts low gives no
+    // falling edge, so there each check is armed only once its side has left reset. Synthesis
+    // reads the checks unarmed, since the arming registers change its netlist.
+`ifdef SYNTHESIS
     wptr_gray_step: assert property (@(posedge lane_clk) disable iff (!write_rst_n)
         $countones(wptr_gray ^ $past(wptr_gray)) <= 1);
     words_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_side_rst_n)
         $countones(words_gray ^ $past(words_gray)) <= 1);
     rptr_gray_step: assert property (@(posedge core_clk) disable iff (!read_rst_n)
         restarting || $past(restarting) || $countones(rptr_gray ^ $past(rptr_gray)) <= 1);
+`else
+    bit write_checks_armed = 1'b0;
+    bit lane_checks_armed = 1'b0;
+    bit read_checks_armed = 1'b0;
+
+    always @(posedge write_rst_n) write_checks_armed <= 1'b1;
+    always @(posedge lane_side_rst_n) lane_checks_armed <= 1'b1;
+    always @(posedge read_rst_n) read_checks_armed <= 1'b1;
+
+    wptr_gray_step: assert property (@(posedge lane_clk) disable iff (!write_rst_n || !write_checks_armed)
+        $countones(wptr_gray ^ $past(wptr_gray)) <= 1);
+    words_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_side_rst_n || !lane_checks_armed)
+        $countones(words_gray ^ $past(words_gray)) <= 1);
+    rptr_gray_step: assert property (@(posedge core_clk) disable iff (!read_rst_n || !read_checks_armed)
+        restarting || $past(restarting) || $countones(rptr_gray ^ $past(rptr_gray)) <= 1);
+`endif
 
 endmodule
