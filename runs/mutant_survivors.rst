@@ -276,6 +276,19 @@ before. Sign-off does not read the proofs, so the lane's figures can only move
 with a bench run that catches one of its survivors. The lane's runs did not change,
 and the lane was not run again.
 
+Release 1.3
+-----------
+
+The RTL repairs of release 1.3 left the draw unchanged. Sign-off of lane run
+30 caught 28 of 30 in "all" and 18 of 20 in "control", with survivors 9, 29,
+94 and 99 at the same lines of RTL, and sign-off of top run 20 caught 29 of 30
+and 18 of 20, with survivors 29, 93 and 103. The receive path's new reset
+chain needed three more invariants in the ``rx_sync_rptr`` proof (the lane
+side's reset synchronizer, and the restart state while ``lane_up`` is low or
+the lane side is in reset), and the patches of the five receive-path proofs
+were made again on the new line numbers. ``make equivalence`` then proved all
+nine and failed all nine bad mutations.
+
 What remains open
 -----------------
 

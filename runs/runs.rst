@@ -544,6 +544,16 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 0 markers; 0 in sign-off
      - 57.3%
      - Make signoff, lane run 29, top run 18
+   * - jte_lane
+     - Run 30, make signoff from an empty build folder at 4151812 (RTL repairs), ECO resumed at b858852, release 1.3
+     - sign-off
+     - +0.606 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 57.2%
+     - Release 1.3
    * - jte_top
      - First synthesis
      - synthesis
@@ -1005,6 +1015,26 @@ figure. Top figures rest on the lane's abstract views and are estimates.
      - 53.2%
      - Make signoff, lane run 29, top run 18
    * - jte_top
+     - Run 19, the same build as lane run 30; flat hold -0.020 ns (func) and -0.028 ns (shift) at the fast corner, gatesim failed from random starts
+     - sign-off
+     - +0.405 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0 markers
+     - 53.3%
+     - Release 1.3
+   * - jte_top
+     - Run 20, run 19's detailed route with the ECO stage run again at 2198ce5, release 1.3
+     - sign-off
+     - +0.405 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0 markers; 0 in sign-off
+     - 53.3%
+     - Release 1.3
+   * - jte_top
      - Scratch ECO on run 8's route, saved global routes loaded
      - ECO, extracted
      - +0.247
@@ -1049,4 +1079,8 @@ equals that of the A6 scratch run of the same floorplan. The A6 scratch runs
 used lane run 23's views. Lane run 29 and top run 18 (release 1.2) were built,
 signed off and checked by one ``make signoff`` from an empty build folder;
 lane run 29's GDS equals lane run 28's, and top run 18's flow up to its
-detailed route gave the same reports as top run 17's.
+detailed route gave the same reports as top run 17's. Lane run 30 and top run 19 were built by one ``make signoff``
+from an empty build folder at the RTL repairs, resumed after a fix to the
+lane's ECO stage. Top run 20 is top run 19 with its ECO stage run again after
+two flow changes, in a copy of that build folder, where lane run 30 was built
+again with the same GDS; both levels were signed off there (release 1.3).

@@ -12,101 +12,133 @@ per stage, driven by make.
 
 ![Routed top level with the four lane partitions](runs/jte_top_final.png)
 
-Release 1.2 (power recovery) is the last signed-off release. Its figures come from lane run 29
-and top run 18, which one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built, signed off and
-checked from an empty build folder at commit 0d663e7 (runs/make_signoff_runs_29_18.rst). Both
-levels pass sign-off (`SIGNOFF PASS`) with their power goals met: the lane partition `jte_lane`
-at 20.368 mW against 24.9 mW, and the top `jte_top`, which reads the lane as a signed-off block,
-at 105.743 mW for the block against 124.0 mW. Every own check of `make -k checks` passes, and
-`signoff run --release` passes both levels. See "Closed and open" below.
+Release 1.3 (receive and capture repairs) is the last signed-off release. It repairs the PRBS-31
+polarity of both checkers (ITU-T O.150 sends the register's inverted output), the RX_OVERFLOWS
+count after a core reset alone, the lane reset's assertion into core-clock registers, and the
+CAPTURE_STATUS stop bit at a change of buffer, and lays the result out again. Its figures come
+from lane run 30 and top run 20, built with the flow of commit 2198ce5 and signed off in one build
+folder (runs/make_signoff_runs_30_20.rst). Both levels pass sign-off (`SIGNOFF PASS`) with their
+power goals met: the lane partition `jte_lane` at 20.299 mW against 24.9 mW, and the top
+`jte_top`, which reads the lane as a signed-off block, at 106.547 mW for the block against
+124.0 mW. Every own check of `make -k checks` passes, and `signoff run --release` passes both
+levels. See "Closed and open" below.
 
 ## Targets and measured results
 
-Figures come from lane run 29 and top run 18, their sign-off runs and `make -k checks` in the same
-`make signoff` at commit 0d663e7. Top figures rest on the lane's abstract views. Slow corner is
-1.08 V and 125 C with 5% OCV.
+Figures come from lane run 30 and top run 20, their sign-off runs and `make -k checks` in the same
+build folder, flow of commit 2198ce5. Top figures rest on the lane's abstract views. Slow corner
+is 1.08 V and 125 C with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DRC markers | 0 | lane 0; top 0 | sign-off of lane 29 and top 18 |
-| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.234 ns; top +0.556 ns | sign-off of lane 29 and top 18 |
-| hold, slow and fast, both modes | slack >= 0 | lane +0.048 ns; top +0.063 ns; flat timing +0.015 ns (func) and +0.011 ns (shift), fast corner | sign-off; make checks |
-| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.571 ns at most; skew 0.483 ns in each lane, 0.327 ns in the top | make checks (flat, top run 18) |
-| core_clk skew across the block | <= 0.8 ns | 0.617 ns | make checks (flat, top run 18) |
-| lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.596 ns at the block (the lane's tree is built to about 2.3 ns for shift-mode port skew) / 0.133 ns | make checks (flat, top run 18) |
-| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.558 / 0.883 ns at most (`phase`, slow corner, all four lanes) | make check-gray (lane run 29, top run 18; runs/gray_report.rst) |
-| utilization (die cost) | die no larger than the outline at 56% | lane 57.3%, die 1,084,272 um2 against 1,108,305 um2; top 53.2%, die 5,757,763 um2 against 5,797,428 um2 | make check-utilization |
-| die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,084,272 um2; top 5,757,763 um2 | sign-off goals |
-| static IR drop | 1.5% per level | lane 0.098%; top 0.069% | sign-off of both |
-| power, typical, workload 414,781.3 ns | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.368 mW; top 105.743 mW (release 1.1: 33.18 and 165.42 mW) | sign-off of lane 29 and top 18 |
+| DRC markers | 0 | lane 0; top 0 | sign-off of lane 30 and top 20 |
+| core_clk setup, slow corner | slack >= 0 at 7.272 ns | lane +0.606 ns; top +0.405 ns | sign-off of lane 30 and top 20 |
+| hold, slow and fast, both modes | slack >= 0 | lane +0.030 ns; top +0.059 ns; flat timing +0.008 ns (func and shift), fast corner | sign-off; make checks |
+| core_clk insertion / skew in a partition | <= 5.1 ns / <= 0.7 ns | insertion 3.627 ns at most; skew 0.416 ns in each lane, 0.344 ns in the top | make checks (flat, top run 20) |
+| core_clk skew across the block | <= 0.8 ns | 0.565 ns | make checks (flat, top run 20) |
+| lane_clk insertion / skew | <= 2.7 ns / <= 0.5 ns | 2.512 ns / 0.057 ns | make checks (flat, top run 20) |
+| Gray bus spread / datapath delay | <= 1.0 / 6.0 ns | 0.263 / 0.594 ns at most (`rptr`, slow corner, all four lanes) | make check-gray (lane run 30, top run 20; runs/gray_report.rst) |
+| utilization (die cost) | die no larger than the outline at 56% | lane 57.2%, die 1,080,956 um2 against 1,103,937 um2; top 53.3%, die 5,743,955 um2 against 5,781,537 um2 | make check-utilization |
+| die area goal | lane <= 1,169,000 um2, top <= 6,068,300 um2 | lane 1,080,956 um2; top 5,743,955 um2 | sign-off goals |
+| static IR drop | 1.5% per level | lane 0.106%; top 0.090% | sign-off of both |
+| power, typical, workload 414,781.3 ns | lane <= 24.9 mW; top <= 124.0 mW (four lanes included) | lane 20.299 mW; top 106.547 mW (release 1.2: 20.368 and 105.743 mW) | sign-off of lane 30 and top 20 |
 | bonded throughput, FIGURE lane_gbps | >= 10.70 Gb/s | 10.71 Gb/s | bench run workload |
-| cells (synthesis): lane, top | ceilings of the limits | 19,533, 12,778 | synthesis |
+| cells (synthesis): lane, top | ceilings of the limits | 19,471, 12,842 | synthesis |
 | SRAMs | 15 | 15 | |
 
 ## Closed and open
 
 Closed: RTL of both levels, the bench and model, the flow from synthesis to GDS with an ECO stage
-on the extracted route, one `make signoff` from an empty build folder that builds both levels,
-signs them off and runs the own checks (lane run 29, top run 18), sign-off of both levels with the
-top inside its die-area goal and both power goals met, `signoff run --release` of both levels,
-every own check of `make -k checks` (Gray buses, clocks, flat timing of both modes at both
-corners, scan shift, four-state, utilization of both levels), the hand-off views (`make
-handoff`), the power recovery of release 1.2 (clock gating from synthesis, gate groups split and
-placed beside their registers, leaf buffers sized for their loads, the top's clock units padded
-to their mean and each lane's clock pin delayed to the top's registers on the extracted route;
-runs/power_recovery.rst), the late lane reply (the executor drops a reply owed to a timed-out
-access; unit test `make unit-tests`), the one-step rule of `serdes_phase` in every bench run with
-an assertion on it, and the ECO's RSZ-0074 (runs/eco_rsz0074.rst). Every mutant survivor has an
-answer (runs/mutant_survivors.rst): the top's `lead_phase` mutant is caught by the bench run
-`bond_restart`, the capture period's upper half by `make capture-wrap`, and the other six are
-proved equivalent with sby (`make equivalence`, nine proofs, each also seen to fail on a mutation
-that changes an output).
+on the extracted route, sign-off of both levels (lane run 30, top run 20) with the top inside its
+die-area goal and both power goals met, `signoff run --release` of both levels, every own check of
+`make -k checks` (Gray buses, clocks, flat timing of both modes at both corners, scan shift,
+four-state, utilization of both levels), the hand-off views (`make handoff`), and the repairs of
+release 1.3, each with a check that fails on the RTL of release 1.2: the O.150 polarity of both
+PRBS-31 checkers (bench runs `resets`, `bonded_plus`, `bonded_minus`), RX_OVERFLOWS across a core
+reset alone (`bonded_plus`), the lane reset reaching the read side only on a core edge and the
+lane side after it (probe `read_reset_on_core_edge` of `make bench-probes`, and the reset-domain
+section of the crossing plan), and CAPTURE_STATUS at a change of buffer (probe
+`capture_status_rule` and the `capture` run). Still closed from earlier releases: the power
+recovery of release 1.2 (runs/power_recovery.rst), the late lane reply (`make unit-tests`), the
+one-step rule of `serdes_phase` in every bench run, the ECO's RSZ-0074 (runs/eco_rsz0074.rst), and
+an answer for every mutant survivor (runs/mutant_survivors.rst; the draw of release 1.3 has the
+same survivors: lane 9, 29, 94 and 99, top 29, 93 and 103), six of them proved equivalent with sby
+(`make equivalence`, nine proofs, each also seen to fail on a mutation that changes an output).
 
 Open, with its figure in signoff/pending: none.
 
 Also open, outside signoff/pending:
 
-- The smallest hold margins of the block are now on the top-to-lane scan paths: +0.015 ns (func)
-  and +0.011 ns (shift) at the fast corner in flat timing, from `scan_in[9]` to
-  `u_lane3/u_measure.u_tie.client_sample[27]/SCD` (top run 18). They were +0.033 ns in release
-  1.1 (`u_lane2/map_valid` to `u_map2.input_valid`). The lanes' clock pins are now delayed by
-  3 or 4 `sg13g2_buf_8` each, which moved margin from these paths to the lane-to-top paths
-  (+0.087 ns at least).
-- In the flat check the lanes' core registers still lie 0.13 to 0.26 ns before the top's (block
-  skew 0.617 ns against 0.8 ns). The ECO step aims at the lane view's register mean, which
-  differs from the flat one.
-- The top balances its clock with `sg13g2_buf_1` delay buffers in front of its clock gates and
-  leaf buffers: 1,753 in top run 18; the 2,276 of top run 16's tree stage took about 5.2 mW by
-  the project's estimate. Fewer, slower delay cells were not tried. Its ring clock registers sit
-  about 0.5 ns after the core registers (means 3.650 and 3.185 ns at the slow corner, top run
-  18), not just before them as in release 1.1. The lane's lane clock keeps a 15-buffer delay
-  chain.
+- The release layout was signed off in one build folder but was not built in one `make signoff`
+  from an empty folder: its lane is byte for byte the lane of a `make signoff` at the RTL repairs,
+  and its top is that build's top (top run 19) with the ECO stage run again after two flow
+  changes (runs/make_signoff_runs_30_20.rst).
+- The smallest hold margin of the block is +0.008 ns in flat timing at the fast corner (func and
+  shift), from `u_laneN/rb_wdata[3]` to the wander table's SRAM inside a lane; the lane's own
+  sign-off reads +0.030 ns there. The top's hold ECO now gives lane pins 0.05 ns on the views,
+  since the views read hold at the lane pins up to 0.021 ns more optimistically than flat timing.
+- The read-reset and capture-status probes reach inside the RTL, so they run in their own build
+  (`make bench-probes`, part of `make ci`) and not in sign-off's bench or at gate level. The
+  read-reset probe checks the instant at which the read reset falls, not the order in which the
+  read side and the lane side then clear. The overflow test bonds again, up to eight times, until
+  a lane holds an odd count, and does not check the alignment errors of those attempts.
+- The Gray-step assertions of the receive path are armed in simulation only after their side has
+  left reset: from a random start a derived reset that starts low gives no falling edge. Synthesis
+  reads them unarmed, so that its netlist is unchanged.
+- A lane reset clears the write side at any point of a lane cycle, so the overflow toggle can take
+  a word that is being dropped at that instant or not (the crossing plan, "Reset-domain
+  crossings"). Either count is right, and the toggle feeds only itself and its synchronizer.
+- In the flat check the lanes' core registers lie 0.08 to 0.23 ns before the top's (block skew
+  0.565 ns against 0.8 ns). The ECO step aims at the lane view's register mean.
+- The top balances its clock with 1,960 `sg13g2_buf_1` delay buffers (top run 20); fewer, slower
+  delay cells were not tried. Its ring clock registers sit about 0.2 ns after the core registers
+  (means 3.436 and 3.241 ns at the slow corner). The lane's lane clock keeps a 15-buffer chain.
 - The top's global route keeps no Metal5 tracks back (83-row strip); with 0.1 kept it overflowed
-  311 times at 83 rows (scratch top run 16). The top's die lies 10.9 um of height inside the
-  utilization check's outline in top run 18.
-- In the top's second ECO round, the session that reads the extracted spef files reports
-  -1.284 ns at `u_mask.u_macro/A_WEN`, while the extraction of the same database reads +0.438 ns
-  for core_clk and sign-off +0.556 ns; repair resizes four cells for it. The cause was not traced
-  (runs/make_signoff_runs_29_18.rst).
+  311 times at 83 rows (scratch top run 16).
 - Sign-off does not read the sby proofs, so the survivors it draws stay survivors in its figures
-  (release 1.2: lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13
-  minutes to build, one minute to run) is outside sign-off's bench runs.
+  (lane 93.3% and 90.0%, top 96.7% and 90.0%). `make capture-wrap` (about 13 minutes to build, one
+  minute to run) is outside sign-off's bench runs.
 - Lane mutant 99's proof leaves out the lane port `dsk_framed` between the fall of the core reset
   and the next core edge, where the mutant differs. No check at the chip pins can see it.
 - The late-reply case is tested at the executor's ports only, since no pin can make a lane answer
   late.
 - The project's floorplan check (`make check-floorplan`) holds placed utilization to 56 +- 5%.
-  It is run in CI on the lane only; on the top's placed database (top run 18) it reads 48.8% and
-  fails, since the strip's height is set by its routing. `make check-utilization`, which holds
-  each die to the 56% outline of its routed cells, passes on both levels.
-- `.ci/run` (which calls `make ci`) took 21 min 27 s on this machine with an empty HOME at commit
-  d5f44dd, over its 20-minute aim.
+  It is run in CI on the lane only; on the top's placed database it reads 48.8% and fails, since
+  the strip's height is set by its routing. `make check-utilization`, which holds each die to the
+  56% outline of its routed cells, passes on both levels.
+- CI_TIME_LINE
 
 ## Releases
 
 Each release is named by the commit whose flow built its figures. The layouts and hand-off views
 are not committed: `make signoff` and `make handoff` build them from the files of that commit and
 the IHP SG13G2 kit.
+
+### Release 1.3
+
+Release 1.3 is the flow of commit 2198ce5, with lane run 30 and top run 20. The commits after it
+change only records, documents and signoff/pending. Against release 1.2 it repairs the RTL:
+
+- Both PRBS-31 checkers take the ITU-T O.150 pattern, the register's inverted output, as
+  error-free: a bit is an error when it XOR the bits 28 and 31 before it is 0.
+- The overflow toggle's synchronizer and last seen value clear only with the lane reset, like the
+  toggle, so a core reset alone counts no dropped word.
+- The lane reset passes two core flops before it asserts the read reset, on a core edge, and the
+  lane side of the receive path clears from there after it, so no register on the core reset
+  alone samples a half-cleared value and the read side never samples a cleared lane register.
+- The capture's fill buffer moves on the edge that fills or frees a buffer, so CAPTURE_STATUS
+  shows a stop only with both buffers full and always names the buffer being filled.
+
+The flow gained two ECO changes on the way (runs/make_signoff_runs_30_20.rst): guides that
+repair_antennas marks congested are made again unmarked before the next detailed route (the
+lane's ECO stopped at DRT-0352), and the top's hold ECO gives lane pins 0.05 ns of margin on the
+views. Power is 20.299 mW for the lane and 106.547 mW for the block, against 20.368 and 105.743
+in release 1.2. `signoff run --release` on the build of lane run 30 and top run 20:
+
+| level | verdict | open |
+|---|---|---|
+| jte_lane | LANE_RELEASE | none |
+| jte_top | TOP_RELEASE | none |
 
 ### Release 1.2
 
@@ -170,20 +202,21 @@ To rebuild a release from a clean checkout of its commit, with the kit under
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make handoff
 
-The first took 182 minutes on 15 cores for lane run 29 and top run 18 (187 minutes for
-release 1.1), with a scratch run of the top and the lane's release run beside it for part of
-the time. Results repeat exactly at `THREADS=8`.
+On this machine (15 cores) the layout of both levels took about 80 minutes at `THREADS=8` for
+release 1.3, and each level's sign-off 15 to 25 minutes; release 1.2's whole `make signoff` took
+182 minutes on an earlier machine. Results repeat exactly at `THREADS=8`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (about 20 to 24 minutes on 4 threads) |
+| `make ci` | the test command: reference model and cases, the unit test, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (CI_MINUTES on 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
+| `make bench-probes` | the bench built on the RTL with its probes inside the design (lane read reset on a core edge, capture status in every cycle), runs `resets`, `capture` and `bond_restart` (part of `make ci`, about a minute and a half) |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
-| `make gray-report LANE_RUN=29 TOP_RUN=18 FLOW_COMMIT=0d663e7` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
+| `make gray-report LANE_RUN=30 TOP_RUN=20 FLOW_COMMIT=2198ce5` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
 | `make power-estimate LEVEL=jte_lane STAGE=7_cts` | the project's own power estimate (not sign-off's): the workload run on the stage's netlist in Verilator with SAIF output, read by OpenSTA at the typical corner, with the clock gates' enable duty and power by register group; `LEVEL=jte_top` adds each lane and the block (about 15 minutes for the lane and 30 for the top on 4 threads, most of it the bench's build) |
 | `make clock-tree-report LEVEL=jte_lane STAGE=final` | each clock tree from its port: register insertion by part (tree buffers, wire, delay, gates), cells by kind, size and level |
 | `make port-clock-means` | prints the mean clock arrival at the top's registers, the reference of the port budgets, for each corner and mode from the routed top (the insertion table of doc/integration.rst) |
