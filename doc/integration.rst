@@ -8,8 +8,8 @@ You place it on the chip in orientation N, with the lanes facing the SerDes
 below, the mappers above and the register ring to the west. The block routes
 on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
-The figures below come from lane run 29 and top run 18, which one
-``make signoff`` built at commit 0d663e7. Each table names the run behind its
+The figures below come from release 1.3, lane run 30 and top run 20, built
+with the flow of commit 2198ce5. Each table names the run behind its
 figures.
 
 
@@ -19,21 +19,21 @@ Outline and placement
 =================================== ================================= ===========
 Figure                              Value                             Run
 =================================== ================================= ===========
-die (x by y)                        3,652.80 x 1,576.26 um            top run 18
-core inset, west and east edges     26.88 um                          top run 18
-core inset, north and south edges   7.56 um (two rows)                top run 18
-lane partition (x by y)             877.20 x 1,236.06 um              lane run 29
-lower left corner of lane N         x = 26.88 + 907.2 N, y = 18.90 um top run 18
+die (x by y)                        3,652.80 x 1,572.48 um            top run 20
+core inset, west and east edges     26.88 um                          top run 20
+core inset, north and south edges   7.56 um (two rows)                top run 20
+lane partition (x by y)             877.20 x 1,232.28 um              lane run 30
+lower left corner of lane N         x = 26.88 + 907.2 N, y = 18.90 um top run 20
 =================================== ================================= ===========
 
 The width is set by the row of partitions. The height is the three rows
 below the lanes, the lanes, and the 83 rows (313.74 um) of the top's strip
 above them. The strip takes the rows that 56% utilization gives for the
-top's own cells and tables (75 in top run 18) and eight more for routing (run
+top's own cells and tables (75 in top run 20) and eight more for routing (run
 record "Power recovery", section "The strip"). At the specification's 56%
-utilization of the routed cells the die would be 1,559.72 um high with the
-lanes as they are, or 1,587.12 um with each lane at its own 56% outline
-(``make check-utilization``, top run 18), so the die is 10.86 um shorter than
+utilization of the routed cells the die would be 1,556.57 um high with the
+lanes as they are, or 1,582.77 um with each lane at its own 56% outline
+(``make check-utilization``, top run 20), so the die is 10.29 um shorter than
 that outline.
 
 Place the block in orientation N (R0). A mirror moves the pin sides away from
@@ -52,28 +52,28 @@ from the south end of the west and east edges.
 ============ ========================================================= ======== ====================== ==========
 Edge         Pins                                                      Layer    Span (um)              Run
 ============ ========================================================= ======== ====================== ==========
-south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   745.92 to 841.92       top run 18
+south        ``serdes0_data[31:0]``, ``serdes0_phase[6:0]``,           Metal4   745.92 to 841.92       top run 20
              ``lane_rst_n0``, ``lane_clk0``
-south        the same for lane 1                                       Metal4   1,653.12 to 1,749.12   top run 18
-south        the same for lane 2                                       Metal4   2,560.32 to 2,656.32   top run 18
-south        the same for lane 3                                       Metal4   3,467.52 to 3,563.52   top run 18
-north        ``map0_cn[15:0]``, ``map0_fp``, ``map0_ready``,           Metal4   4.80 to 22.08          top run 18
+south        the same for lane 1                                       Metal4   1,653.12 to 1,749.12   top run 20
+south        the same for lane 2                                       Metal4   2,560.32 to 2,656.32   top run 20
+south        the same for lane 3                                       Metal4   3,467.52 to 3,563.52   top run 20
+north        ``map0_cn[15:0]``, ``map0_fp``, ``map0_ready``,           Metal4   4.80 to 22.08          top run 20
              ``map0_valid`` (above the west margin, 0.96 um apart)
-north        ``map1_cn[15:0]``, ``map1_valid``, ``map1_ready``,        Metal4   841.92 to 899.52       top run 18
+north        ``map1_cn[15:0]``, ``map1_valid``, ``map1_ready``,        Metal4   841.92 to 899.52       top run 20
              ``map1_fp``
-north        ``scan_in[2:0]``, ``scan_out[2:0]`` (lane 0's chains)     Metal4   868.32 to 892.32       top run 18
-north        ``scan_in[5:3]``, ``scan_out[5:3]`` (lane 1's chains)     Metal4   1,775.52 to 1,799.52   top run 18
-north        ``core_rst_n``, ``core_clk``                              Metal4   1,833.12 to 1,835.52   top run 18
-north        the same mapper pins for client 2                         Metal4   1,849.92 to 1,893.12   top run 18
-north        ``scan_in[13:12]``, ``scan_out[13:12]`` (the top's core   Metal4   2,404.32 to 2,500.32   top run 18
+north        ``scan_in[2:0]``, ``scan_out[2:0]`` (lane 0's chains)     Metal4   868.32 to 892.32       top run 20
+north        ``scan_in[5:3]``, ``scan_out[5:3]`` (lane 1's chains)     Metal4   1,775.52 to 1,799.52   top run 20
+north        ``core_rst_n``, ``core_clk``                              Metal4   1,833.12 to 1,835.52   top run 20
+north        the same mapper pins for client 2                         Metal4   1,849.92 to 1,893.12   top run 20
+north        ``scan_in[13:12]``, ``scan_out[13:12]`` (the top's core   Metal4   2,404.32 to 2,500.32   top run 20
              chains), ``test_mode``, ``scan_en``
-north        ``scan_in[8:6]``, ``scan_out[8:6]`` (lane 2's chains)     Metal4   2,682.72 to 2,706.72   top run 18
-north        the same mapper pins for client 3                         Metal4   2,757.12 to 2,800.32   top run 18
-west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,326.78 to 1,429.68   top run 18
+north        ``scan_in[8:6]``, ``scan_out[8:6]`` (lane 2's chains)     Metal4   2,682.72 to 2,706.72   top run 20
+north        the same mapper pins for client 3                         Metal4   2,757.12 to 2,800.32   top run 20
+west         ``ring_in_data[15:0]``, ``ring_in_valid``,                Metal3   1,322.58 to 1,425.48   top run 20
              ``ring_out_data[15:0]``, ``ring_out_valid``,
              ``ring_rst_n``, ``scan_out[14]``, ``ring_clk``,
              ``scan_in[14]`` (the ring's chain)
-east         ``scan_in[11:9]``, ``scan_out[11:9]`` (lane 3's chains)   Metal3   1,261.68 to 1,272.18   top run 18
+east         ``scan_in[11:9]``, ``scan_out[11:9]`` (lane 3's chains)   Metal3   1,257.48 to 1,267.98   top run 20
 ============ ========================================================= ======== ====================== ==========
 
 Within each south group the SerDes pins come first, then ``lane_rst_nN`` and
@@ -90,7 +90,7 @@ chains and the test controls in the middle of the free north stretch
 between capture buffer 1 and the mask table, and the ring's chain with the
 ring.
 
-The table was read from the final database of top run 18 with
+The table was read from the final database of top run 20 with
 ``make pin-sides``, which runs ``scripts/pin_sides.tcl`` on the final database
 of each level. The script groups the block pins by bus, edge and layer and
 prints the span of their centres along the edge. It puts every north
@@ -106,9 +106,9 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are vertical
 TopMetal1 straps, 3.6 um wide, which alternate between ``VSS`` and ``VDD``
 every 37.8 um. The first ``VSS`` strap is centred at x = 49.68 um and the first
 ``VDD`` strap at x = 87.48 um, so each net repeats every 75.6 um. There are 48
-``VSS`` and 47 ``VDD`` straps (top run 18).
+``VSS`` and 47 ``VDD`` straps (top run 20).
 
-The straps over the strip (from y = 1,258.1 um for ``VDD`` and 1,258.2 um for
+The straps over the strip (from y = 1,254.5 um for ``VDD`` and 1,254.3 um for
 ``VSS`` to the north edge), below the lanes (from y = 0 to 15.6 um for ``VDD``
 and 15.8 um for ``VSS``) and in the three channels between lanes are the top's
 own pins. Over each partition the straps at the same x positions are the lane's
@@ -125,18 +125,18 @@ pins with ideal supplies there.
 ====== ======= ================== ================== =========== ==================================
 Level  Limit   ``VDD``            ``VSS``            Run         Source
 ====== ======= ================== ================== =========== ==================================
-lane   1.5%    0.098% (1.18 mV)   0.096% (1.15 mV)   lane run 29 sign-off, ir
-top    1.5%    0.053% (0.64 mV)   0.069% (0.83 mV)   top run 18  sign-off, ir
-block  3%      0.152% (1.82 mV)   0.165% (1.98 mV)   both        sum of the two levels
+lane   1.5%    0.079% (0.94 mV)   0.106% (1.27 mV)   lane run 30 sign-off, ir
+top    1.5%    0.066% (0.80 mV)   0.090% (1.08 mV)   top run 20  sign-off, ir
+block  3%      0.145% (1.74 mV)   0.196% (2.35 mV)   both        sum of the two levels
 ====== ======= ================== ================== =========== ==================================
 
-The block therefore uses less than 0.17% of its 3%. The drop along TopMetal2,
+The block therefore uses less than 0.2% of its 3%. The drop along TopMetal2,
 in the TopVia2 connections, along TopMetal1 between two of your TopMetal2
 straps, and in the package is in neither figure and belongs to the chip.
 How much of the chip's total this leaves depends on the chip's own limit,
-which is not part of this block's specification. The block draws 105.74 mW
-at the typical corner in the bench's sustained workload (top run 18, with
-each of the four lanes at the 20.37 mW of lane run 29), about 88 mA at 1.2 V.
+which is not part of this block's specification. The block draws 106.55 mW
+at the typical corner in the bench's sustained workload (top run 20, with
+each of the four lanes at the 20.30 mW of lane run 30), about 89 mA at 1.2 V.
 
 
 Clocks
@@ -171,14 +171,14 @@ and do the same for the ring on ``ring_clk``. The SerDes inputs count from the
 ================================================= ========= ========= ========= =============================
 Figure (ns)                                       slow      typical   fast      Run and source
 ================================================= ========= ========= ========= =============================
-``core_clk``, mean at the top's registers         3.185     1.969     1.298     top run 18, make port-clock-means
-``ring_clk``, mean at the top's registers         3.650     2.262     1.503     top run 18, make port-clock-means
-``test_clk``, mean at the top's registers (shift) 3.230     1.997     1.317     top run 18, make port-clock-means
-``core_clk``, mean over all 15,945 clock pins     3.017                         top run 18, make check-clocks
-``core_clk``, longest insertion (limit 5.1)       3.571                         top run 18, make check-clocks
-``core_clk``, skew across the block (limit 0.8)   0.617                         top run 18, make check-clocks
-``lane_clkN``, longest insertion (limit 2.7)      2.596                         top run 18, make check-clocks
-``lane_clkN``, skew (limit 0.5)                   0.133                         top run 18, make check-clocks
+``core_clk``, mean at the top's registers         3.241     2.003     1.320     top run 20, make port-clock-means
+``ring_clk``, mean at the top's registers         3.436     2.144     1.440     top run 20, make port-clock-means
+``test_clk``, mean at the top's registers (shift) 3.260     2.017     1.331     top run 20, make port-clock-means
+``core_clk``, mean over all 15,945 clock pins     3.108                         top run 20, make check-clocks
+``core_clk``, longest insertion (limit 5.1)       3.627                         top run 20, make check-clocks
+``core_clk``, skew across the block (limit 0.8)   0.565                         top run 20, make check-clocks
+``lane_clkN``, longest insertion (limit 2.7)      2.512                         top run 20, make check-clocks
+``lane_clkN``, skew (limit 0.5)                   0.057                         top run 20, make check-clocks
 ================================================= ========= ========= ========= =============================
 
 These arrivals include a ``sg13g2_buf_4`` that the SDC puts in front of every
@@ -187,9 +187,10 @@ top's registers are the reference that the SDC's mean-arrival helper gives
 the port budgets: the mean over the top's own registers of each clock (2,833
 on ``core_clk``, 302 on ``ring_clk``, 3,135 on ``test_clk``; SRAMs and lanes
 left out). ``make port-clock-means`` reads them with OpenROAD from the final
-database and extraction of top run 18, one corner and mode at a time
-(scripts/port_clock_means.tcl). The sign-off of top run 18 read the worst
-port-register skew from these means at 0.623 ns (``test_clk``, slow corner).
+database and extraction of top run 20, one corner and mode at a time
+(scripts/port_clock_means.tcl). The sign-off of top run 20 measured the
+same means to within 2 ps and found the worst port register 0.169 ns from its
+mean (``test_clk``, slow corner).
 The flat figures come from ``make check-clocks`` at the slow corner only.
 
 
@@ -221,8 +222,8 @@ reset pin to its first register is bounded at 6.0 ns, and its hold check is
 removed. ``scan_en`` and ``test_mode`` are constant in each mode and are not
 timed.
 
-With these budgets the timing checks in the sign-off of top run 18 passed
-with +0.556 ns worst setup slack (func, slow corner) and +0.063 ns worst hold
+With these budgets the timing checks in the sign-off of top run 20 passed
+with +0.405 ns worst setup slack (func, slow corner) and +0.059 ns worst hold
 slack (fast corner, both modes), and every port register was within the skew limit
 of the mean.
 
@@ -263,11 +264,11 @@ without lockup latches.
 ========================= ======== ============ ============ =================
 Chains                    Level    Domain       Flops each   Run
 ========================= ======== ============ ============ =================
-0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 29
-2, 5, 8, 11               lane N   lane_clkN    127          lane run 29
-12                        top      core_clk     1,416        top run 18
-13                        top      core_clk     1,417        top run 18
-14                        top      ring_clk     302          top run 18
+0, 1, 3, 4, 6, 7, 9, 10   lane N   core_clk     1,639        lane run 30
+2, 5, 8, 11               lane N   lane_clkN    129          lane run 30
+12                        top      core_clk     1,416        top run 20
+13                        top      core_clk     1,417        top run 20
+14                        top      ring_clk     302          top run 20
 ========================= ======== ============ ============ =================
 
 Lane N holds chains 3N to 3N + 2. The longest chain takes 1,639 shift cycles,
@@ -282,7 +283,7 @@ Keep-outs
 
 * Routing layers Metal1 to TopMetal1 are the block's over its whole outline.
   Route the chip's signals over the block only on TopMetal2, beside your
-  supply straps. Top run 18 uses 154.2 um of TopMetal1 for its own signals.
+  supply straps. Top run 20 uses 120.1 um of TopMetal1 for its own signals.
 * The block's TopMetal1 straps run to the north and south edges of the die.
 * The block has no cells within 26.88 um of its west and east edges and
   within 7.56 um of its north and south edges. Its pins lie on the die edge.
@@ -332,9 +333,11 @@ OCV.
 
 The manifest also says, for each file, whether sign-off read exactly that
 file (GDS, LEF, Liberty and SDC) or the final database that it was written
-from (netlist and SPEF), and with which verdict. On lane run 29 and top run 18
-every GDS, LEF, Liberty and mode SDC was the file that sign-off read, and both
-final databases matched. Both verdicts were ``SIGNOFF PASS``.
+from (netlist and SPEF), and with which verdict. ``make handoff`` was not run
+on the build of lane run 30 and top run 20, so release 1.3 has no manifest.
+In that build every GDS, LEF, Liberty and mode SDC file and both final
+databases still have the SHA-256 that sign-off recorded when it read them.
+Both verdicts were ``SIGNOFF PASS``.
 
 Note the following before you use the views.
 
@@ -355,7 +358,7 @@ Note the following before you use the views.
 What was checked and what was not
 =================================
 
-Checked on lane run 29 and top run 18:
+Checked on lane run 30 and top run 20:
 
 * sign-off of both levels, which includes timing in both modes at three
   corners, DRC, LVS, the power grid and static IR drop. The lane gave
@@ -364,20 +367,21 @@ Checked on lane run 29 and top run 18:
 * the project's own checks (``make -k checks``): flat timing of both modes at
   the slow and fast corners, flat clock insertion and skew, Gray-bus spread,
   the scan shift simulation of all 15 chains, the four-state simulation and
-  the utilization check all pass. The lane is at 57.3% (die 1,084,272 um2
-  against the 1,108,305 um2 outline that 56% gives) and the top at 53.2% (die
-  5,757,763 um2 against 5,797,428 um2).
+  the utilization check all pass. The lane is at 57.2% (die 1,080,956 um2
+  against the 1,103,937 um2 outline that 56% gives) and the top at 53.3% (die
+  5,743,955 um2 against 5,781,537 um2).
 
-``make handoff`` on the build of lane run 29 and top run 18 collected all 20
-files and matched them with sign-off's inputs as described above. That it
-fails on a build folder with one view missing and one empty was shown on the
-build of lane run 19 and top run 9 and was not repeated.
+That ``make handoff`` fails on a build folder with one view missing and one
+empty was shown on the build of lane run 19 and top run 9 and was not
+repeated.
 
 Not checked:
 
 * anything in the chip's context: DRC and LVS of the assembled layout, the
   chip's TopMetal2 grid and its IR drop, timing with the chip's real drivers,
   loads and clock insertion,
+* ``make handoff`` on the build of lane run 30 and top run 20, so the
+  manifest and the collected views of release 1.3 were not checked,
 * the pin table against the DEF of a later build (refresh it with
   ``make pin-sides``),
 * the typical corner in the flat clock figures, which are at the slow corner
