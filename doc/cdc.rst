@@ -22,9 +22,9 @@ the raw resets and the lane clock, which only pass through the top. In shift
 mode one test clock drives every clock pin, and no scan chain crosses a
 domain or a level.
 
-This plan covers release 1.2, the hand-off of lane run 29 and top run 18,
-which one ``make signoff`` built at commit 0d663e7. The figures in the tables
-come from those runs.
+This plan covers release 1.3, the hand-off of lane run 30 and top run 20,
+built with the flow of commit 2198ce5. The figures in the tables come from
+those runs.
 
 
 Crossings in each lane
@@ -366,10 +366,10 @@ pins, which keeps both the delay and the spread short.
 Gated clocks
 ============
 
-Release 1.2 gates the clock of register groups that share an enable. Each
-gate (``sg13g2_slgcp_1``) takes its clock from the free tree of one clock
-and drives registers of that clock only, so no gate makes a new domain and
-no crossing passes through a gate. A gate's enable is a signal of its own
+From release 1.2 on, the design gates the clock of register groups that
+share an enable. Each gate (``sg13g2_slgcp_1``) takes its clock from the free
+tree of one clock and drives registers of that clock only, so no gate makes
+a new domain and no crossing passes through a gate. A gate's enable is a signal of its own
 domain, timed by the gate's own setup and hold checks against its clock.
 The gate's test enable is ``scan_en``, so that every register shifts in
 shift mode.
@@ -462,60 +462,60 @@ register without a clock.
      - synchroniser, ``u_rx.wptr_gray``
      - write pointer, word counter, phase
      - 32
-     - lane run 29
+     - lane run 30
    * - lane
      - synchroniser, ``u_rx.rptr_gray``
      - read pointer
      - 9
-     - lane run 29
+     - lane run 30
    * - lane
      - synchroniser, ``u_rx.overflow_toggle``
      - dropped words
      - 1
-     - lane run 29
+     - lane run 30
    * - lane
      - reset, ``core_rst_n``
-     - raw resets and both restarts
-     - 8
-     - lane run 29
+     - raw resets, the restart and both legs of the lane reset
+     - 10
+     - lane run 30
    * - top
      - synchroniser, ``request``
      - request, acknowledge, core ready
      - 3
-     - top run 18
+     - top run 20
    * - top
      - qualified, ``request_address``
      - request data
      - 65
-     - top run 18
+     - top run 20
    * - top
      - qualified, ``reply_data``
      - reply data
      - 82
-     - top run 18
+     - top run 20
    * - top
      - other, ``core_rst_n``
      - resets into the lanes
      - 8
-     - top run 18
+     - top run 20
    * - top
      - reset, ``core_rst_n``
      - raw core and ring resets
      - 4
-     - top run 18
+     - top run 20
    * - top
      - static, ``u_lane*.res_pp[19]``
      - constant result bits
      - 56
-     - top run 18
+     - top run 20
 
-The lane has 50 crossings and the top 218. Sign-off's timing of both levels
+The lane has 52 crossings and the top 218. Sign-off's timing of both levels
 found every path between clocks timed or bounded in both modes, every
 exception with a reason and matching paths, no blanket exception, and no
-bound longer than 6.0 ns (21 exceptions in the lane, 11 in the top).
+bound longer than 6.0 ns (23 exceptions in the lane, 11 in the top).
 
-``make check-gray`` measured the Gray buses of all four lanes of lane run 29
-as placed in top run 18, at the slow corner, with clocks propagated, 5% OCV
+``make check-gray`` measured the Gray buses of all four lanes of lane run 30
+as placed in top run 20, at the slow corner, with clocks propagated, 5% OCV
 and the extraction scaled by 1.12 as sign-off does. The four lanes gave the
 same figures, which are listed below. The spread runs from the early arrival
 of the faster edge to the late arrival of the slower one. The fast corner is
@@ -524,19 +524,21 @@ in the Gray-bus report.
 ===== ==== ================= ============= =====================
 Bus   Bits Longest delay     Spread        Limits
 ===== ==== ================= ============= =====================
-wptr  9    0.500 ns          0.113 ns      6.0 ns and 1.0 ns
-rptr  9    0.675 ns          0.344 ns      6.0 ns and 1.0 ns
-words 16   0.453 ns          0.117 ns      6.0 ns and 1.0 ns
-phase 7    0.883 ns          0.558 ns      6.0 ns and 1.0 ns
+wptr  9    0.494 ns          0.136 ns      6.0 ns and 1.0 ns
+rptr  9    0.594 ns          0.263 ns      6.0 ns and 1.0 ns
+words 16   0.462 ns          0.134 ns      6.0 ns and 1.0 ns
+phase 7    0.545 ns          0.117 ns      6.0 ns and 1.0 ns
 ===== ==== ================= ============= =====================
 
-``make check-floorplan`` traced the chains on the placed databases from which
-lane run 29 and top run 18 were routed. No chain ends on a ``stage1`` flop. The
-chains end on ``u_rx.u_regs.counter[91]``,
-``u_measure.u_band_engine.g_band[0].u_state.window_count[7]`` and
-``u_rx.words[6]`` in the lane, and on ``mask_failures[17]``,
-``u_mask_check.queue_fill[3]`` and ``u_ring.in_data[9]`` in the top. None of
-them is a Gray launch flop.
+The chain ends were read from the flow's chain trace at global placement and
+from the final netlists of lane run 30 and top run 20, in which each
+``scan_out`` is driven through buffers by the same flop. The chains end on
+``u_rx.u_regs.counter[120]``,
+``u_measure.u_band_engine.g_band[0].u_state.sum[15]`` and
+``u_rx.words[14]`` in the lane, and on ``mask_failures[23]``,
+``u_mask_check.state[2]`` and ``u_ring.in_data[9]`` in the top. None of them
+is a ``stage1`` flop or a Gray launch flop. ``make check-floorplan`` was not
+run on the placed databases of these runs.
 
 
 What was checked and what was not
@@ -552,30 +554,30 @@ What was checked and what was not
    * - Every crossing has a listed scheme, and the synchronizer structure is
        present
      - sign-off's crossing check on the final database of each level, func mode
-     - lane run 29, top run 18: pass
+     - lane run 30, top run 20: pass
    * - Every crossing path is bounded, no bound is over 6.0 ns, every
        exception has a reason
      - sign-off timing (constrained, exceptions), both modes, three corners
-     - lane run 29, top run 18: pass
+     - lane run 30, top run 20: pass
    * - Gray spread within 1.0 ns and delay within 6.0 ns
      - ``make check-gray`` on every lane as placed in the top
-     - lane run 29 in top run 18: pass
+     - lane run 30 in top run 20: pass
    * - Gray coding, one bit per edge
      - assertions ``wptr_gray_step``, ``words_gray_step`` and ``rptr_gray_step``
        in ``jte_lane_rx``, active in every bench run
-     - eleven bench runs in sign-off of top run 18: pass
+     - eleven bench runs in sign-off of top run 20: pass
    * - No stale pointer compared after a restart
      - bench runs of each reset alone in mid-traffic, of a stopped lane clock
        and of a software restart
-     - sign-off bench of top run 18: pass
+     - sign-off bench of top run 20: pass
    * - Handshake across resets
      - bench runs of a ring reset and a core reset in mid-access, and of an
        access in the first cycle after each reset ends
-     - sign-off bench of top run 18: pass
+     - sign-off bench of top run 20: pass
    * - No chain ends on a synchronizer's first stage
      - ``make check-floorplan`` on the placed database
-     - placed databases of lane run 29 and top run 18: every chain item
-       passes
+     - not run on lane run 30 and top run 20. Their chain ends, read from
+       the final netlists, are listed above.
 
 The following were not checked by any tool, and rest on the design arguments
 above.
@@ -599,10 +601,10 @@ above.
 * Shift mode was not searched for crossings, because every clock pin carries
   the one test clock there.
 * No mean time between failures was computed for the two-flop synchronizers.
-* ``make check-floorplan`` checks the chain ends for ``stage1`` flops only.
-  That no chain ends on a Gray launch flop was read from the chain ends
-  listed above. Run on the final databases, its chain trace stops at the
-  delay cells that the ECO added and reports the chains as broken (as on the
-  final databases of lane run 29 and top run 18), so it was run on the placed
-  databases. The scan shift simulation passes every chain of both final
-  netlists.
+* ``make check-floorplan`` checks the chain ends for ``stage1`` flops only,
+  and it was not run on the databases of lane run 30 and top run 20. That no
+  chain of these runs ends on a ``stage1`` or Gray launch flop was read from
+  the chain ends listed above. On a final database its chain trace stops at
+  the delay cells that the ECO adds and reports the chains as broken, so it
+  is run on the placed database. The scan shift simulation passes every
+  chain of both final netlists.
