@@ -238,9 +238,12 @@ asserted and released in any order and alone. The specification gives what
 each does, and which ports accept no transfer while it is asserted. Note the
 following for the chip.
 
-* Keep ``core_clk`` running while a lane is released from reset, and the lane
-  clock running while the core is released, because the restart of the
-  elastic buffer is a handshake between both clocks.
+* Keep ``core_clk`` running while a lane reset is asserted and while it is
+  released, and the lane clock running while the core is released, because
+  the restart of the elastic buffer is a handshake between both clocks. A
+  lane reset reaches the lane's receive path through two ``core_clk`` flops,
+  so with ``core_clk`` stopped it takes effect only if ``core_rst_n`` is also
+  low.
 * A lane whose clock stops is detected and restarts when its clock returns.
 * A ring packet whose first word arrives before the node has left reset, or
   during the first two ``ring_clk`` edges after release, is discarded whole
@@ -333,11 +336,9 @@ OCV.
 
 The manifest also says, for each file, whether sign-off read exactly that
 file (GDS, LEF, Liberty and SDC) or the final database that it was written
-from (netlist and SPEF), and with which verdict. ``make handoff`` was not run
-on the build of lane run 30 and top run 20, so release 1.3 has no manifest.
-In that build every GDS, LEF, Liberty and mode SDC file and both final
-databases still have the SHA-256 that sign-off recorded when it read them.
-Both verdicts were ``SIGNOFF PASS``.
+from (netlist and SPEF), and with which verdict. On the build of lane run 30
+and top run 20 it collected 20 files and passed, and every sign-off entry of
+its manifest reads ``PASS``.
 
 Note the following before you use the views.
 
@@ -380,8 +381,6 @@ Not checked:
 * anything in the chip's context: DRC and LVS of the assembled layout, the
   chip's TopMetal2 grid and its IR drop, timing with the chip's real drivers,
   loads and clock insertion,
-* ``make handoff`` on the build of lane run 30 and top run 20, so the
-  manifest and the collected views of release 1.3 were not checked,
 * the pin table against the DEF of a later build (refresh it with
   ``make pin-sides``),
 * the typical corner in the flat clock figures, which are at the slow corner
