@@ -394,7 +394,8 @@ The causes differ only in how the restart starts.
   with the word counter, the phase and the overflow toggle, and the write side
   clear when the read reset asserts, with no lane clock needed. The read reset
   is released on the second core edge after the lane reset rises, and the word
-  counter steps again from the third lane edge after that.
+  counter steps again from the third lane edge after that. The lane reset
+  therefore needs ``core_clk`` running, unless the core reset is also low.
 * Core reset. The read reset asserts with the core reset and holds the write
   side in reset at once. The word counter and phase keep running, and the
   overflow toggle and its synchronized copy keep their values, so the core
