@@ -137,8 +137,8 @@ in release 1.2. `signoff run --release` on the build of lane run 30 and top run 
 
 | level | verdict | open |
 |---|---|---|
-| jte_lane | LANE_RELEASE | none |
-| jte_top | TOP_RELEASE | none |
+| jte_lane | SIGNOFF PASS (30 passed) | none |
+| jte_top | SIGNOFF PASS (31 passed) | none |
 
 ### Release 1.2
 
