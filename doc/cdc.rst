@@ -416,8 +416,10 @@ No stale pointer compared after a restart    bench runs of each reset alone in m
 Handshake across resets                      bench runs of a ring reset and a core reset in
                                              mid-access, and of an access in the first
                                              cycle after each reset ends
-Lane reset reaches the read side only on a   bench assertion on each lane's read reset,
-core edge                                    active in every bench run
+Lane reset reaches the read side only on a   probe on each lane's read reset in the RTL
+core edge                                    probe build (``make bench-probes``, part of
+                                             ``make ci``), runs ``resets``, ``capture``
+                                             and ``bond_restart``
 No chain ends on a synchronizer              sign-off crossing check after layout
 ============================================ ===============================================
 
