@@ -106,7 +106,6 @@ Also open, outside signoff/pending:
   It is run in CI on the lane only; on the top's placed database it reads 48.8% and fails, since
   the strip's height is set by its routing. `make check-utilization`, which holds each die to the
   56% outline of its routed cells, passes on both levels.
-- CI_TIME_LINE
 
 ## Releases
 
@@ -210,7 +209,7 @@ release 1.3, and each level's sign-off 15 to 25 minutes; release 1.2's whole `ma
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, the unit test, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (CI_MINUTES on 4 threads) |
+| `make ci` | the test command: reference model and cases, the unit test, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (`.ci/run` with an empty HOME took 12 min 56 s at commit aca864c on this machine's 15 cores, 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
