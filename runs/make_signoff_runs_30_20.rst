@@ -201,12 +201,18 @@ lane's own sign-off reads +0.030 ns there.
 ``signoff run --release`` on that build, each level into a folder of its
 own: see the README's release table.
 
+Rebuild from an empty build folder
+==================================
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+2198ce5 with an empty build folder ran from 02:06 to 03:34 (88 minutes), with
+the release runs above beside it for part of the time. It gave the same GDS
+as lane run 30 and top run 20 at both levels (``cmp``), the same
+runs/signoff.csv, ``SIGNOFF PASS`` at both levels and ``checks: passed``.
+
 Not done
 ========
 
-- The release layout was not built from an empty folder in one
-  ``make signoff``. Its lane is the lane of the first build, byte for byte,
-  and its top is that build's top with the ECO stage run again.
 - The mutant draw is the same as in release 1.2 (lane survivors 9, 29, 94,
   99; top 29, 93, 103), and the survivors' answers stand.
 - The read-reset probe checks when the reset falls, not the order in which

@@ -1084,3 +1084,5 @@ from an empty build folder at the RTL repairs, resumed after a fix to the
 lane's ECO stage. Top run 20 is top run 19 with its ECO stage run again after
 two flow changes, in a copy of that build folder, where lane run 30 was built
 again with the same GDS; both levels were signed off there (release 1.3).
+One ``make signoff`` from an empty build folder at 2198ce5 then gave the same
+GDS at both levels.

@@ -17,7 +17,9 @@ polarity of both checkers (ITU-T O.150 sends the register's inverted output), th
 count after a core reset alone, the lane reset's assertion into core-clock registers, and the
 CAPTURE_STATUS stop bit at a change of buffer, and lays the result out again. Its figures come
 from lane run 30 and top run 20, built with the flow of commit 2198ce5 and signed off in one build
-folder (runs/make_signoff_runs_30_20.rst). Both levels pass sign-off (`SIGNOFF PASS`) with their
+folder (runs/make_signoff_runs_30_20.rst). One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
+an empty build folder at 2198ce5 then gave the same GDS at both levels, the same sign-off figures
+and verdicts, and passing own checks, in 88 minutes. Both levels pass sign-off (`SIGNOFF PASS`) with their
 power goals met: the lane partition `jte_lane` at 20.299 mW against 24.9 mW, and the top
 `jte_top`, which reads the lane as a signed-off block, at 106.547 mW for the block against
 124.0 mW. Every own check of `make -k checks` passes, and `signoff run --release` passes both
@@ -69,10 +71,6 @@ Open, with its figure in signoff/pending: none.
 
 Also open, outside signoff/pending:
 
-- The release layout was signed off in one build folder but was not built in one `make signoff`
-  from an empty folder: its lane is byte for byte the lane of a `make signoff` at the RTL repairs,
-  and its top is that build's top (top run 19) with the ECO stage run again after two flow
-  changes (runs/make_signoff_runs_30_20.rst).
 - The smallest hold margin of the block is +0.008 ns in flat timing at the fast corner (func and
   shift), from `u_laneN/rb_wdata[3]` to the wander table's SRAM inside a lane; the lane's own
   sign-off reads +0.030 ns there. The top's hold ECO now gives lane pins 0.05 ns on the views,
@@ -203,7 +201,7 @@ To rebuild a release from a clean checkout of its commit, with the kit under
 
 On this machine (15 cores) the layout of both levels took about 80 minutes at `THREADS=8` for
 release 1.3, and each level's sign-off 15 to 25 minutes; release 1.2's whole `make signoff` took
-182 minutes on an earlier machine. Results repeat exactly at `THREADS=8`.
+182 minutes on an earlier machine, and release 1.3's 88 minutes on this one. Results repeat exactly at `THREADS=8`.
 
 ## Using the repository
 
