@@ -113,6 +113,14 @@ cases:
 # REGISTER_BUS_RTL can name another copy of the executor, such as an older one.
 UNIT_DIR ?= build/unit
 REGISTER_BUS_RTL ?= rtl/top/jte_register_bus.sv
+
+# Lane band registers at the lane's own ports, one build for each band count
+# Icarus cannot read the lane RTL, so Verilator builds it with the C++ optimiser off, as for
+# bench-probes. LANE_MEASURE_RTL can name another copy of the measurement unit, such as a
+# mutated one.
+LANE_BANDS ?= 1 2 3
+LANE_MEASURE_RTL ?= rtl/lane/jte_lane_measure.sv
+LANE_BANDS_RTL = $(patsubst rtl/lane/jte_lane_measure.sv,$(LANE_MEASURE_RTL),$(RTL_jte_lane))
 unit-tests:
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit-tests: register bus from $(REGISTER_BUS_RTL)"
@@ -120,6 +128,21 @@ unit-tests:
 	    rtl/common/jte_sync.sv $(REGISTER_BUS_RTL)
 	vvp -n $(UNIT_DIR)/register_bus.vvp | tee $(UNIT_DIR)/register_bus.log
 	@grep -q '^register_bus: PASS$$' $(UNIT_DIR)/register_bus.log
+	@status=0; for bands in $(LANE_BANDS); do \
+	    echo "unit-tests: lane band registers, BANDS = $$bands, measurement unit from $(LANE_MEASURE_RTL)"; \
+	    mkdir -p $(UNIT_DIR)/lane_bands_$$bands; \
+	    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	        -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	        --Mdir $(UNIT_DIR)/lane_bands_$$bands --top-module lane_bands_tb -o lane_bands -GBANDS=$$bands \
+	        -DFUNCTIONAL $(SRAM_MODELS) tests/scan/sg13g2_slgcp_1.v $(LANE_BANDS_RTL) tests/lane_bands/lane_bands_tb.sv \
+	        > $(UNIT_DIR)/lane_bands_$$bands/build.log 2>&1; then \
+	        tail -n 20 $(UNIT_DIR)/lane_bands_$$bands/build.log; \
+	        echo "unit-tests: lane_bands build failed for BANDS = $$bands"; status=1; continue; \
+	    fi; \
+	    $(UNIT_DIR)/lane_bands_$$bands/lane_bands > $(UNIT_DIR)/lane_bands_$$bands.log 2>&1 || true; \
+	    grep '^lane_bands: ' $(UNIT_DIR)/lane_bands_$$bands.log || true; \
+	    grep -qx 'lane_bands: PASS' $(UNIT_DIR)/lane_bands_$$bands.log || status=1; \
+	done; exit $$status
 
 # Check the model against itself and the committed cases against the model
 ci-cases:

@@ -294,3 +294,120 @@ among them::
 
     register_bus: ERROR at cycle 1554: (c) lane 0 read while lane 1 owes a reply: status 4 data 0000000000000000, expected status 0 data 00000000a1696884
     register_bus: ERROR at cycle 1643: (c) lane 2 latency: 86, expected 11
+
+
+Lane band registers unit test
+=============================
+
+The product builds ``jte_lane`` with one band, and sign-off's bench cannot
+override a parameter, so the registers of bands 1 and 2 are never seen by
+``jte_tb``. ``lane_bands_tb`` (tests/lane_bands/lane_bands_tb.sv) tests
+them on ``jte_lane`` alone, at its own ports, with ``BANDS`` set from the
+Makefile. You run it with::
+
+    make unit-tests
+
+The target builds and runs the bench once for each of ``BANDS`` = 1, 2 and 3
+after the register bus unit test, and fails when any run lacks the line
+``lane_bands: PASS``. Icarus cannot read the lane RTL, so each build uses
+Verilator (``--binary --timing``, ``-GBANDS``) with the C++ optimiser off.
+The whole target takes about 20 seconds. ``LANE_BANDS`` selects the band
+counts, ``LANE_MEASURE_RTL`` can point at another copy of the measurement
+unit, and each run writes its log to lane_bands_N.log in ``UNIT_DIR``.
+
+The bench runs ``core_clk`` at 7.272 ns and ``lane_clk`` at 11.95 ns, holds
+the scan and test inputs at 0 and the SerDes inputs at 0. The lane therefore
+never frames and gives no band result, so LAST_PP and LAST_MS stay 0 for the
+whole run. Register access needs only the core reset released, since the
+core-side ports keep working during a lane reset (specification, "Resets"),
+but the bench releases the core reset and then the lane reset before its
+first request.
+
+Requests follow the lane register bus protocol of the interface description
+("Register bus of a lane"). The bench drives a one-cycle ``reg_valid`` on the
+falling edge of ``core_clk`` and waits for ``reg_rvalid`` before the next
+request. A monitor checks that every ``reg_valid`` gets exactly one
+``reg_rvalid`` 4 cycles later, that a write is answered with 0 and that no
+``reg_rvalid`` comes without a request. A request that is not answered within
+64 cycles, or a run past 100,000 cycles, ends the run with a failure. Each
+phase prints its counts of writes, reads and errors, and each mismatch is
+printed as ``lane_bands: ERROR`` with the address, the word read and the word
+expected.
+
+Expected values come from the interface description ("Measurement
+registers") and the default coefficient table of the specification ("Band
+engine"). Band b occupies the 16 words from 0x030 + 16b, and the bench reads
+all four blocks, so the absent bands run up to band 3 (0x060 to 0x06F).
+
+============== ======================================================== ================================================
+Case           Sequence                                                 Expected
+============== ======================================================== ================================================
+reset          Every word of bands 0 to 3, BAND_ENABLE and BAND_STATUS  Coefficients of present bands at their default
+               after both resets.                                       values, sign-extended. LAST_PP, LAST_MS,
+                                                                        unlisted words and every word of an absent band
+                                                                        0. BAND_ENABLE 2\ :sup:`BANDS` - 1. BAND_STATUS
+                                                                        0 outside the bits of present bands.
+one negative   For each of the 10 x BANDS coefficients in turn, write   Every coefficient reads its own value,
+               all of them with magnitudes that differ between          sign-extended to 32 bits.
+               coefficients and patterns, only that one negative, and
+               read all of them back. Bits 31:18 of each write are 0.
+one positive   As one negative with the signs inverted and bits 31:18   As one negative.
+               of each write set.
+range limits   0x1FFFF, 0x20000, 0x3FFFF and 0, rotated through the     0x0001FFFF, 0xFFFE0000, 0xFFFFFFFF and
+               coefficients in four patterns. Bits 31:18 of each write  0x00000000, so only bits 17:0 are kept.
+               are the inverse of bit 17.
+absent words   A new set of coefficients with alternating signs, then   Every absent band word, LAST_PP, LAST_MS and
+               two writes to every word of the absent bands and to      unlisted word still reads 0, and every
+               words 10 to 15 of each present band.                     coefficient keeps its value.
+band enable    BAND_ENABLE written with 0xFFFFFFFF, 0, 0x55555555,      The written value AND 2\ :sup:`BANDS` - 1.
+               0xAAAAAAAA and all bands on, each read back.             Coefficients unchanged.
+requests       Every access of the cases above.                         As many ``reg_rvalid`` as ``reg_valid``, each 4
+                                                                        cycles later, and 0 for every write.
+============== ======================================================== ================================================
+
+With the RTL as it stands, the three runs take 749, 2,029 and 4,109 requests
+and each ends with ``lane_bands: PASS``.
+
+Failing runs
+------------
+
+To show that the bench sees a fault that only appears with more than one
+band, a copy of the measurement unit was edited by hand so that a
+COEFFICIENT read takes its sign from another coefficient:
+
+.. code-block:: systemverilog
+
+    read_data = {{14{coefficient[b*9+i][17]}}, coefficient[b*10+i]};
+
+in place of ``coefficient[b*10+i][17]``. You repeat it with::
+
+    cp rtl/lane/jte_lane_measure.sv /tmp/jte_lane_measure_bad.sv
+    # change that line of the COEFFICIENT read in /tmp/jte_lane_measure_bad.sv
+    make unit-tests LANE_MEASURE_RTL=/tmp/jte_lane_measure_bad.sv UNIT_DIR=/tmp/unit_bad
+
+======= ================================ ==============================================================
+BANDS   Result                           Errors by case
+======= ================================ ==============================================================
+1       ``lane_bands: PASS``             none, since b is 0 and both indices are the same
+2       ``lane_bands: FAIL, 84 errors``  reset 4, one negative 20, one positive 20, range limits 20,
+                                         absent words 10, band enable 10
+3       ``lane_bands: FAIL, 167 errors`` reset 7, one negative 40, one positive 40, range limits 60,
+                                         absent words 10, band enable 10
+======= ================================ ==============================================================
+
+The default coefficients already expose it, because band 1 coefficient 1 is
+negative and coefficient 0 before it is positive. The first lines of the
+BANDS = 3 run are::
+
+    lane_bands: ERROR reset value, band 1 coefficient 1 at 0x041: read 00035730, expected ffff5730
+    lane_bands: ERROR reset value, band 1 coefficient 2 at 0x042: read fffc5468, expected 00005468
+    lane_bands: ERROR reset value, band 1 coefficient 3 at 0x043: read 0003667d, expected ffff667d
+    lane_bands: ERROR reset value, band 1 coefficient 4 at 0x044: read fffc381e, expected 0000381e
+    lane_bands: ERROR reset value, band 2 coefficient 1 at 0x051: read 0003021c, expected ffff021c
+    lane_bands: ERROR reset value, band 2 coefficient 5 at 0x055: read fffc0067, expected 00000067
+    lane_bands: ERROR reset value, band 2 coefficient 8 at 0x058: read 00031522, expected ffff1522
+    lane_bands: ERROR only coefficient 9 negative, band 1 coefficient 0 at 0x040: read fffca928, expected 0000a928
+    lane_bands: ERROR only coefficient 10 negative, band 1 coefficient 0 at 0x040: read 000355d7, expected ffff55d7
+    lane_bands: ERROR only coefficient 10 negative, band 1 coefficient 1 at 0x041: read fffcba2c, expected 0000ba2c
+
+and the BANDS = 2 run starts with the same four lines for band 1.
