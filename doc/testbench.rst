@@ -372,8 +372,8 @@ Failing runs
 ------------
 
 To show that the bench sees a fault that only appears with more than one
-band, a copy of the measurement unit was edited by hand so that a
-COEFFICIENT read takes its sign from another coefficient:
+band, it was run on a copy of the measurement unit in which a COEFFICIENT
+read takes its sign from another coefficient:
 
 .. code-block:: systemverilog
 
@@ -381,8 +381,8 @@ COEFFICIENT read takes its sign from another coefficient:
 
 in place of ``coefficient[b*10+i][17]``. You repeat it with::
 
-    cp rtl/lane/jte_lane_measure.sv /tmp/jte_lane_measure_bad.sv
-    # change that line of the COEFFICIENT read in /tmp/jte_lane_measure_bad.sv
+    sed 's/coefficient\[b\*10+i\]\[17\]/coefficient[b*9+i][17]/' rtl/lane/jte_lane_measure.sv \
+        > /tmp/jte_lane_measure_bad.sv
     make unit-tests LANE_MEASURE_RTL=/tmp/jte_lane_measure_bad.sv UNIT_DIR=/tmp/unit_bad
 
 ======= ================================ ==============================================================

@@ -62,6 +62,7 @@ lane side after it (probe `read_reset_on_core_edge` of `make bench-probes`, and 
 section of the crossing plan), and CAPTURE_STATUS at a change of buffer (probe
 `capture_status_rule` and the `capture` run). Still closed from earlier releases: the power
 recovery of release 1.2 (runs/power_recovery.rst), the late lane reply (`make unit-tests`), the
+band registers of a lane built with two and three bands (`make unit-tests`), the
 one-step rule of `serdes_phase` in every bench run, the ECO's RSZ-0074 (runs/eco_rsz0074.rst), and
 an answer for every mutant survivor (runs/mutant_survivors.rst; the draw of release 1.3 has the
 same survivors: lane 9, 29, 94 and 99, top 29, 93 and 103), six of them proved equivalent with sby
@@ -100,6 +101,10 @@ Also open, outside signoff/pending:
   and the next core edge, where the mutant differs. No check at the chip pins can see it.
 - The late-reply case is tested at the executor's ports only, since no pin can make a lane answer
   late.
+- The product's lanes have one band, and sign-off's bench cannot set `BANDS`, so bands 1 and 2
+  are tested only by the lane band registers unit test. It reads and writes their registers but
+  gives the lane no input that frames, so no bench sees band results of bands 1 and 2, and
+  LAST_PP and LAST_MS are read only at 0.
 - The project's floorplan check (`make check-floorplan`) holds placed utilization to 56 +- 5%.
   It is run in CI on the lane only; on the top's placed database it reads 48.8% and fails, since
   the strip's height is set by its routing. `make check-utilization`, which holds each die to the
@@ -114,7 +119,7 @@ the IHP SG13G2 kit.
 ### Release 1.3
 
 Release 1.3 is the flow of commit 2198ce5, with lane run 30 and top run 20. The commits after it
-change only records, documents and signoff/pending. Against release 1.2 it repairs the RTL:
+change only records, documents, tests and signoff/pending. Against release 1.2 it repairs the RTL:
 
 - Both PRBS-31 checkers take the ITU-T O.150 pattern, the register's inverted output, as
   error-free: a bit is an error when it XOR the bits 28 and 31 before it is 0.
@@ -207,10 +212,10 @@ release 1.3, and each level's sign-off 15 to 25 minutes; release 1.2's whole `ma
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, the unit test, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (`.ci/run` with an empty HOME took 12 min 56 s at commit aca864c on this machine's 15 cores, 4 threads) |
+| `make ci` | the test command: reference model and cases, the unit tests, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (`.ci/run` with an empty HOME took 12 min 56 s at commit aca864c on this machine's 15 cores, 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
-| `make unit-tests` | the unit test of the request executor's late lane replies (part of `make ci`) |
+| `make unit-tests` | the unit tests (part of `make ci`, about 20 s): the request executor's late lane replies, and the band registers of `jte_lane` alone, built with `BANDS` = 1, 2 and 3 |
 | `make bench-probes` | the bench built on the RTL with its probes inside the design (lane read reset on a core edge, capture status in every cycle), runs `resets`, `capture` and `bond_restart` (part of `make ci`, about a minute and a half) |
 | `make -k checks` | the project's own checks: Gray-bus spread and delay, clock insertion and skew, flat timing, utilization, the four-state and scan-shift simulations |
 | `make gray-report LANE_RUN=30 TOP_RUN=20 FLOW_COMMIT=2198ce5` | reruns the Gray check and writes runs/gray_report.rst, naming the runs and commit that built the databases |
