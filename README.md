@@ -212,7 +212,7 @@ release 1.3, and each level's sign-off 15 to 25 minutes; release 1.2's whole `ma
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model and cases, the unit tests, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (`.ci/run` with an empty HOME took 12 min 56 s at commit aca864c on this machine's 15 cores, 4 threads) |
+| `make ci` | the test command: reference model and cases, the unit tests, the RTL probe build (`make bench-probes`), `signoff run --only lock,design,bench,coverage,mutants` on the top, the lane through global placement with its floorplan checks and early sign-off, the top's synthesis and early sign-off (`.ci/run` with an empty HOME took 16 min 29 s at commit 2756c74 on this machine's 15 cores, 4 threads) |
 | `make place LEVEL=jte_lane` | synthesis, floorplan, scan replacement, power grid, global and detailed placement of one level (`jte_top` needs the lane's views: `make abstract LEVEL=jte_lane` first) |
 | `make final LEVEL=jte_lane` | clock tree, global and detailed route, fill, GDS and the lane's LEF and Liberty views |
 | `make unit-tests` | the unit tests (part of `make ci`, about 20 s): the request executor's late lane replies, and the band registers of `jte_lane` alone, built with `BANDS` = 1, 2 and 3 |
